@@ -1,0 +1,72 @@
+{
+  "top": "smap_tile",
+  "files": [
+    "rtl/smap_pkg.sv",
+    "rtl/smap_clock_gate.sv",
+    "rtl/smap_lane.sv",
+    "rtl/smap_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "smap_tb",
+    "files": [
+      "rtl/smap_pkg.sv",
+      "rtl/smap_sync.sv",
+      "rtl/smap_sync_clear.sv",
+      "rtl/smap_reset_sync.sv",
+      "rtl/smap_cfg_port.sv",
+      "rtl/smap_regs.sv",
+      "rtl/smap_ptable.sv",
+      "rtl/smap_fec_port.sv",
+      "rtl/smap_bitbuf_column.sv",
+      "rtl/smap_bitbuf.sv",
+      "rtl/smap_credit_loop.sv",
+      "rtl/smap_window.sv",
+      "rtl/smap_rotate.sv",
+      "rtl/smap_carry.sv",
+      "rtl/smap_slice.sv",
+      "rtl/smap_symbol_tag.sv",
+      "rtl/smap.sv",
+      "model/smap_model.sv",
+      "tb/smap_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.g_tile[0].u_tile",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/smap_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/smap_tile.tcl",
+    "sdc": [
+      "constraints/smap_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

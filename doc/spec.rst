@@ -1,0 +1,183 @@
+Burdock-SMAP specification
+==========================
+
+Burdock-SMAP is the symbol mapper of a coherent transponder DSP. It turns
+the FEC encoder's coded bit stream into 4D lattice symbols for one optical
+carrier, and the chip carries two of them, one per carrier. Every core cycle
+it takes one subframe of bits out of an elastic buffer, gives each lane a
+12-bit or 13-bit group, and maps each group to four 10-bit amplitudes (XI,
+XQ, YI, YQ) by geometric shaping on the D4 lattice. The block is a hard macro
+on ASAP7, closed at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers, with the exact arithmetic, is in
+the interface specification (``doc/interface.rst``). This document covers the
+structure, the clocks, the floorplan and the budgets.
+
+Levels and units
+----------------
+
+The design has two levels. The lane tile ``smap_tile`` holds
+``LANES_PER_TILE`` lanes, is hardened once and is placed eight times in one
+row along the south edge. The top ``smap`` holds everything else:
+
+* the bit buffer, sixteen ``fakeregfile_128x64`` macros (1R1W) holding 128
+  rows of 1,024 bits, one 64-bit column per macro, written one row per FEC
+  beat;
+* the point table, one ``fakeram7_64x256`` (single port) with one row per
+  rate mode, addressed by the 5-bit rate setting and the 12/13-bit choice;
+* the credit loop, which picks the 12-bit or 13-bit mode of each subframe
+  from a 24-bit credit accumulator and advances the bit pointer;
+* the row prefetch queue and the two-row window;
+* the feeder: the chunk rotation under the buffer, and one slice above each
+  tile that cuts the lanes' bit groups;
+* the register port on ``cfg_clk``, with an 8-bit address and 32-bit data,
+  and the core-domain register file behind it.
+
+Lane count
+----------
+
+``LANES_PER_TILE`` is set in the RTL package. The architects accept 7 to 9
+lanes a tile, which gives 59.5 to 76.5 GBd. The rule was to synthesize first
+and take the value whose tile comes nearest the estimate of 25,000 cells.
+
+.. list-table:: Tile cells at synthesis (Yosys, ASAP7 SS, flat)
+   :header-rows: 1
+
+   * - Lanes a tile
+     - Cells
+     - Flip-flops
+   * - 7
+     - 8,679
+     - 1,121
+   * - 8
+     - 9,758
+     - 1,207
+   * - 9
+     - 10,810
+     - 1,293
+
+Every lane count gives well under half the estimate, because the lane is
+small: four 3-bit or 4-bit coordinates, a rounding step, a four-way compare
+and four 16-way lookups of 10 bits. Nine lanes a tile comes nearest, so the
+block has 72 lanes, issues 76.5 GBd at its peak, and its symbol bus is
+2,880 bits wide. Nothing was added to reach the estimate.
+
+Pipeline
+--------
+
+A subframe is decided at edge I by the credit loop and leaves the block after
+edge I+7.
+
+======  ==========================  ==============================================
+Edge    Place                       Work
+======  ==========================  ==============================================
+I       centre                      credit loop registers the decision
+I+1     under the buffer            chunk rotation registered, table address taken
+I+2     north band                  chunks and table row carried toward the slices
+I+3     slice above each tile       fine shift and lane cut registered
+I+4     tile                        input registers
+I+5     tile                        coordinates and rounding
+I+6     tile                        parity fix and offset
+I+7     tile                        level lookup into the output registers
+======  ==========================  ==============================================
+
+The credit loop is a single-cycle loop of three registers: the 24-bit credit,
+the bit pointer and the issue state. Nothing else is in it. The buffer read
+enables, the window selects and the point-table address come from duplicate
+registers loaded at the same edge from the loop's next state and placed next
+to their loads, so the loop stays local and no stage is added.
+
+Latency count
+~~~~~~~~~~~~~
+
+The limit is 14 cycles from a buffer row read to the last symbols that the row
+feeds. A row read at edge R is in the queue at R+1, and its first subframe is
+decided by R+3. At 8 to 9 lanes a tile a subframe takes 768 to 936 bits, so a
+row of 1,024 bits is touched by at most three consecutive subframes, and the
+last one is decided by R+5. Its symbols leave after R+5+7 = R+12, which leaves
+two cycles of the limit for the queue. A stall for FEC data or a stop drops
+the window and the queue, and the count starts again at the re-read.
+
+Clocks
+------
+
+============  ==========  ===========================================
+Clock         Period      Use
+============  ==========  ===========================================
+``clk``       0.941 ns    core clock; 10 ns in scan shift
+``cfg_clk``   5.0 ns      register port; 10 ns in scan shift
+============  ==========  ===========================================
+
+The SDC period of 0.941 ns is slightly shorter than 1/1.0625 GHz (0.9412 ns).
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, and every
+cell and net carries a 5% derate, early and late. The two SRAM views are
+typical only, so they carry a 10% derate, and every figure that rests on them
+is an estimate.
+
+The two clocks are asynchronous. Every crossing is a two-flop synchronizer, or
+data held stable by the register handshake, and each has a ``set_max_delay``
+with ``-ignore_clock_latency`` and a ``set_false_path -hold``.
+
+The ``clk`` tree starts at the west pin, runs as a trunk to the centre and
+then as a balanced tree along the length to the top's register groups, the
+macro clock pins and one clock pin in the middle of each tile's north edge.
+The tile's insertion delay is balanced into the top's tree.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Each is synchronized in assertion and in release, in two steps: the port
+register that faces the other side (``fec_ready``, the core's acknowledge,
+``cfg_ack``) is cleared first, and the logic behind it one edge later. This
+keeps ports from changing inside the setup window of a neighbour that is not
+in reset. The configuration side also captures the assertion of ``rst_n``
+asynchronously, so that a core reset shorter than a ``cfg_clk`` period still
+ends a request in flight. Registers reset synchronously, and every clock
+gate's enable is forced on while its domain is in reset.
+
+Test
+----
+
+The block has full scan with nine chains. Chains 0 to 7 are on ``clk``. Each
+runs through a segment of top registers and then through chain n of tiles 0 to
+7 from west to east, so each tile has eight chains, with ``scan_in`` on its
+west edge and ``scan_out`` on its east edge. Chain 8 holds the ``cfg_clk``
+registers. ASAP7's scan flop has no asynchronous reset, so functional
+registers reset synchronously, and only the reset synchronizers stay off the
+chains. ``test_mode`` bypasses the reset synchronizers. Clock gates are
+``ICGx1`` cells behind a wrapper, with their test enable on ``scan_en``.
+
+Port budgets
+------------
+
+============================  =========  =============  ====================
+Ports                         Edge       Clock          Budget outside
+============================  =========  =============  ====================
+``fec_valid``, ``fec_data``   north      ``clk``        376 ps input delay
+``fec_ready``                 north      ``clk``        423 ps output delay
+``frame_start``               north      ``clk``        470 ps input delay
+``sym_*``                     south      ``clk``        376 ps output delay
+``cfg_*``                     west       ``cfg_clk``    2.5 ns each way
+``scan_in``, ``scan_out``     west/east  both           2.5 ns in shift
+============================  =========  =============  ====================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` (clocks by
+``BUFx4_ASAP7_75t_R``) and every output drives 3 fF. Budgets count from the
+mean clock arrival at the registers.
+
+Each input goes straight into a register at its edge and each output comes
+straight from one, so a port path is the budget, a pin buffer and a short
+wire. ``frame_start`` comes from across the die with 470 ps used, which leaves
+about 440 ps: it is registered at the north edge and only the register's
+output runs to the credit loop.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The tile's inputs are launched by the feeder slice registers right above the
+tile, so an input arrives after a scan flop's clock-to-output and one
+repeater, about 105 ps at SS with derate, budgeted as 120 ps. Its outputs keep
+the block's 376 ps plus the top's port buffer and its short wire to the south
+edge, about 40 ps, so 420 ps. The core reset comes from one register and may
+run the length of the block, so it gets 376 ps.

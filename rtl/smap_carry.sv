@@ -1,0 +1,86 @@
+// Carry stage that takes the rotated chunks and the point-table row along the north band
+// toward the feeder slices
+
+module smap_carry
+  import smap_pkg::*;
+#(
+  localparam int FINE_SPAN = (LANES_PER_TILE % 8 == 0) ? 0 : 56,
+  localparam int FEED_BITS = FINE_SPAN + SUBFRAME_MAX_BITS
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+  input  logic                      in_valid,
+  input  logic                      in_thirteen,
+  input  logic [2:0]                in_fine,
+  input  logic [FEED_BITS-1:0]      in_bits,
+  input  logic [ROW_FIELD_BITS-1:0] in_row,
+  output logic                      out_valid,
+  output logic                      out_thirteen,
+  output logic [2:0]                out_fine,
+  output logic [FEED_BITS-1:0]      out_bits,
+  output logic [ROW_FIELD_BITS-1:0] out_row
+);
+
+  localparam int FEED_CHUNKS = (FEED_BITS + CHUNK_BITS - 1) / CHUNK_BITS;
+
+  // Stage control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_thirteen <= 1'b0;
+      out_fine <= '0;
+    end
+    else begin
+      out_valid <= in_valid;
+      out_thirteen <= in_thirteen;
+      out_fine <= in_fine;
+    end
+  end
+
+  // Chunks, one clock gate per chunk
+  for (genvar j = 0; j < FEED_CHUNKS; j++) begin : g_chunk
+    localparam int LOW = CHUNK_BITS * j;
+    localparam int WIDTH = (FEED_BITS - LOW < CHUNK_BITS) ? FEED_BITS - LOW : CHUNK_BITS;
+
+    logic gated_clk;
+
+    smap_clock_gate u_gate (
+      .clk(clk),
+      .enable(in_valid),
+      .reset(reset),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        out_bits[LOW +: WIDTH] <= '0;
+      end
+      else begin
+        out_bits[LOW +: WIDTH] <= in_bits[LOW +: WIDTH];
+      end
+    end
+  end
+
+  // Point-table row
+  logic row_clk;
+
+  smap_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (reset) begin
+      out_row <= '0;
+    end
+    else begin
+      out_row <= in_row;
+    end
+  end
+
+endmodule
