@@ -58,7 +58,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=starve",
+      "+test=table_busy",
+      "+test=core_reset",
+      "+test=core_reset_port",
+      "+test=commit",
+      "+test=cfg_reset",
+      "+test=starve +seed=2",
+      "+test=rates +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -258,8 +258,9 @@ Core reset (``rst_n``):
 * If ``rst_n`` rises before edge D (sampled high at D), the core leaves reset
   at edge D+3, and ``fec_ready`` rises after edge D+2. The first beat can
   move at edge D+3.
-* A core reset of any length, even shorter than a clock period, has the full
-  effect, provided ``clk`` runs.
+* A core reset of any length has the full effect, provided ``clk`` runs.
+  Its assertion is captured asynchronously as well as sampled, so a pulse
+  that falls between two edges still counts as sampled at the next edge.
 
 Configuration reset (``cfg_rst_n``): if ``cfg_rst_n`` is first sampled low
 at ``cfg_clk`` edge X, ``cfg_ack`` is low after edge X+2 and the configuration
@@ -273,7 +274,9 @@ request is not performed a second time.
 
 A core reset, seen by the configuration side: the configuration side
 captures the assertion of ``rst_n`` at once, whatever its length. A request
-is in flight if ``cfg_req`` was high when ``rst_n`` fell. It is acknowledged
+is in flight if the configuration side had passed it to the core (at a
+``cfg_clk`` edge with ``cfg_req`` high) before ``rst_n`` fell, and had not
+acknowledged it yet. It is acknowledged
 without waiting for the core, sets STATUS.ABORTED, and returns 0 as read
 data. Its effect is as follows: core registers are cleared by the reset
 anyway; a TABLE_CMD write that the core had already taken has been performed

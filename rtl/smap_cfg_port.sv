@@ -85,17 +85,36 @@ module smap_cfg_port
   logic take;
   logic finish;
   logic abort;
+  logic withdraw;
+  logic sent;
 
   assign accept = state == IDLE && cfg_req && request_fresh && core_ready && !ack_sync && !req_to_core && !port_reset;
   assign take = state == WAIT_CORE && core_ready && ack_sync;
   assign finish = state == CHECK && core_ready;
-  assign abort = (state == WAIT_CORE || state == CHECK) && !core_ready;
+  assign abort = (state == WAIT_CORE && sent || state == CHECK) && !core_ready;
+  assign withdraw = state == WAIT_CORE && !sent && !core_ready;
+
+  // A request accepted at the edge where the core reset was captured never went out, because
+  // req_to_core is not raised once alive_sync has fallen. It is withdrawn and taken again once
+  // the core runs, rather than answered as aborted. sent follows req_to_core one edge later, in
+  // step with core_ready following alive_sync, so both views come from clean registers.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      sent <= 1'b0;
+    end
+    else if (state == IDLE) begin
+      sent <= 1'b0;
+    end
+    else if (req_to_core) begin
+      sent <= 1'b1;
+    end
+  end
 
   // request_fresh shows that cfg_req was low since the last accepted request. It is kept
   // through the configuration reset, so a request that was in flight at the reset and is still
   // held afterwards is not taken a second time.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_req) begin
+    if (!cfg_req || withdraw) begin
       request_fresh <= 1'b1;
     end
     else if (accept) begin
@@ -118,7 +137,10 @@ module smap_cfg_port
           end
         end
         WAIT_CORE: begin
-          if (abort) begin
+          if (withdraw) begin
+            state <= IDLE;
+          end
+          else if (abort) begin
             state <= ANSWER;
           end
           else if (take) begin

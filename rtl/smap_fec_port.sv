@@ -45,7 +45,10 @@ module smap_fec_port
   end
 
   // Ready register
-  // The two outcomes are compared ahead of fec_valid, which arrives late from the encoder.
+  // The two outcomes are compared ahead of fec_valid, which arrives late from the encoder. The
+  // port reset ends one edge before the logic reset, and the buffer is empty by the next edge, so
+  // ready opens in that edge without waiting for the count, which may still hold the old rows
+  // after a reset of one cycle.
   logic room_hold;
   logic room_grow;
 
@@ -55,6 +58,9 @@ module smap_fec_port
   always_ff @(posedge clk) begin
     if (port_reset) begin
       fec_ready <= 1'b0;
+    end
+    else if (reset) begin
+      fec_ready <= 1'b1;
     end
     else begin
       fec_ready <= move ? room_grow : room_hold;

@@ -1,7 +1,7 @@
 package smap_pkg;
 
   // Sizing
-  localparam int LANES_PER_TILE = 8;
+  localparam int LANES_PER_TILE = 9;
   localparam int TILES = 8;
   localparam int LANES = TILES * LANES_PER_TILE;
   localparam int CHAINS_PER_TILE = 8;

@@ -1,0 +1,161 @@
+# Burdock-SMAP build
+
+THREADS ?= 8
+export THREADS
+
+TILE_RTL := rtl/smap_pkg.sv rtl/smap_clock_gate.sv $(sort $(wildcard rtl/smap_lane*.sv)) rtl/smap_tile.sv
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+
+FLOW_BASE := flow/kit.tcl flow/row.tcl
+FLOW_STAGE := $(FLOW_BASE) flow/common.tcl
+TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
+
+.PHONY: all synth place abstract FORCE
+all: place
+
+# Content stamps
+# A stamp holds a hash of its stage's inputs and is rewritten only when that hash changes, so a
+# stage reruns when what it reads changes, not when a file is merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One OpenROAD stage: $(1) level, $(2) script, $(3) log name, $(4) extra environment
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	$(4) LEVEL=$(1) OUT=build/$(1) $(TIME) openroad -exit -no_init -threads $(THREADS) flow/$(2).tcl \
+	  > build/$(1)/logs/$(3).log 2>&1 || (tail -20 build/$(1)/logs/$(3).log; exit 1)
+	@tail -1 build/$(1)/logs/$(3).log
+endef
+
+# Level rules: $(1) short name, $(2) design, $(3) RTL files, $(4) views of lower levels
+define level_rules
+build/$(2)/synth.stamp: $(3) flow/synth.tcl $(FLOW_BASE) flow/$(2).tcl FORCE
+	$$(stamp)
+build/$(2)/synth.v: build/$(2)/synth.stamp
+	@mkdir -p build/$(2)/logs
+	LEVEL=$(2) OUT=build/$(2) RTL_FILES="$(3)" $(TIME) yosys -c flow/synth.tcl \
+	  > build/$(2)/logs/synth.log 2>&1 || (tail -20 build/$(2)/logs/synth.log; exit 1)
+	@tail -1 build/$(2)/logs/synth.log
+
+build/$(2)/floorplan.stamp: build/$(2)/synth.v flow/floorplan.tcl flow/floorplan_$(2).tcl \
+    flow/pins_$(2).tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/floorplan.odb: build/$(2)/floorplan.stamp
+	$$(call openroad_stage,$(2),floorplan,floorplan)
+
+build/$(2)/scan.stamp: build/$(2)/floorplan.odb flow/scan.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/scan.odb: build/$(2)/scan.stamp
+	$$(call openroad_stage,$(2),scan,scan)
+
+build/$(2)/pdn.stamp: build/$(2)/scan.odb flow/pdn.tcl flow/pdn_$(2).tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/pdn.odb: build/$(2)/pdn.stamp
+	$$(call openroad_stage,$(2),pdn,pdn)
+
+build/$(2)/taps.stamp: build/$(2)/pdn.odb flow/taps.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/taps.odb: build/$(2)/taps.stamp
+	$$(call openroad_stage,$(2),taps,taps)
+
+build/$(2)/global.stamp: build/$(2)/taps.odb flow/place.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/global.odb: build/$(2)/global.stamp
+	$$(call openroad_stage,$(2),place,global)
+
+build/$(2)/repair.stamp: build/$(2)/global.odb flow/repair.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/repair.odb: build/$(2)/repair.stamp
+	$$(call openroad_stage,$(2),repair,repair)
+
+build/$(2)/placed.stamp: build/$(2)/repair.odb flow/detail.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/placed.odb: build/$(2)/placed.stamp
+	$$(call openroad_stage,$(2),detail,placed)
+
+build/$(2)/reports.stamp: build/$(2)/placed.odb flow/report.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/reports/placed.shift.timing.rpt: build/$(2)/reports.stamp
+	$$(call openroad_stage,$(2),report,report.shift,MODE=shift)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-taps $(1)-global $(1)-repair $(1)-place
+$(1)-synth: build/$(2)/synth.v
+$(1)-floorplan: build/$(2)/floorplan.odb
+$(1)-scan: build/$(2)/scan.odb
+$(1)-pdn: build/$(2)/pdn.odb
+$(1)-taps: build/$(2)/taps.odb
+$(1)-global: build/$(2)/global.odb
+$(1)-repair: build/$(2)/repair.odb
+$(1)-place: build/$(2)/placed.odb build/$(2)/reports/placed.shift.timing.rpt
+endef
+
+# Tile abstract for the top: LEF and one Liberty view per corner, each from its own session
+TILE_VIEWS := build/smap_tile/abstract/smap_tile.lef \
+  $(foreach corner,slow fast typical,build/smap_tile/abstract/smap_tile.$(corner).lib)
+
+$(eval $(call level_rules,tile,smap_tile,$(TILE_RTL),))
+$(eval $(call level_rules,top,smap,$(TOP_RTL),$(TILE_VIEWS)))
+
+build/smap_tile/abstract.stamp: build/smap_tile/placed.odb flow/abstract.tcl $(FLOW_STAGE) flow/smap_tile.tcl \
+    constraints/smap_tile.sdc FORCE
+	$(stamp)
+$(TILE_VIEWS) &: build/smap_tile/abstract.stamp
+	@mkdir -p build/smap_tile/abstract
+	$(call openroad_stage,smap_tile,abstract,abstract.slow,CORNER=slow)
+	$(call openroad_stage,smap_tile,abstract,abstract.fast,CORNER=fast)
+	$(call openroad_stage,smap_tile,abstract,abstract.typical,CORNER=typical)
+
+.PHONY: tile-abstract
+tile-abstract: $(TILE_VIEWS)
+
+# Both levels
+synth: tile-synth top-synth
+place: tile-place top-place
+abstract: tile-abstract
+
+# Floorplan and scan targets on the placed levels
+.PHONY: check-floorplan
+check-floorplan: build/smap_tile/placed.odb build/smap/placed.odb
+	LEVEL=smap_tile openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+	LEVEL=smap openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+
+# Placement gate: constraints that match nothing, unconstrained endpoints, illegal macros and
+# unconnected supplies stop the flow, in each mode
+.PHONY: gate tile-gate top-gate
+define gate_rules
+$(1)-gate: build/$(2)/placed.odb
+	@for mode in func shift; do \
+	  MODE=$$$$mode STAGE=placed LEVEL=$(2) OUT=build/$(2) THREADS=$(THREADS) \
+	    openroad -exit -no_init flow/check.tcl > build/$(2)/logs/gate.$$$$mode.log 2>&1 \
+	    || { grep -E "^FAIL|Error" build/$(2)/logs/gate.$$$$mode.log | head -40; exit 1; }; \
+	  tail -1 build/$(2)/logs/gate.$$$$mode.log; \
+	done
+endef
+$(eval $(call gate_rules,tile,smap_tile))
+$(eval $(call gate_rules,top,smap))
+gate: tile-gate top-gate
+
+# Verification
+# The bench and mutants run through sign-off, at each level, each into a folder of its own.
+.PHONY: bench mutants latency early ci
+bench:
+	signoff run signoff/smap_tile.toml --only lock,design,bench -j $(THREADS) --out build/signoff/smap_tile.bench
+	signoff run signoff/smap.toml --only lock,design,bench -j $(THREADS) --out build/signoff/smap.bench
+
+mutants:
+	signoff run signoff/smap_tile.toml --only mutants -j $(THREADS) --out build/signoff/smap_tile.mutants
+	signoff run signoff/smap.toml --only mutants -j $(THREADS) --out build/signoff/smap.mutants
+
+latency:
+	bash tests/latency/run.sh
+
+early: build/smap_tile/placed.odb build/smap/placed.odb
+	signoff run signoff/smap_tile.toml --early build/smap_tile/placed.odb -j $(THREADS)
+	signoff run signoff/smap.toml --early build/smap/placed.odb -j $(THREADS)
+
+# Continuous integration: the README's test command
+ci:
+	bash tests/ci.sh

@@ -1,0 +1,17 @@
+# Tile abstract: the LEF, and a Liberty model at one corner
+# Each corner is written from its own session, because a model written with several corners loaded
+# takes the slow corner's clock-to-output at the fast one too.
+source flow/common.tcl
+set corner $::env(CORNER)
+read_views $corner
+read_db $out/placed.odb
+set timing_view 1
+read_constraints func
+set_parasitics
+estimate_parasitics -placement
+
+file mkdir $out/abstract
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/$design.$corner.lib

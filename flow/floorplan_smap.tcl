@@ -1,0 +1,100 @@
+# Top outline, tiles and memories
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Generate index in an instance name, such as 3 in g_tile[3].u_tile
+proc index_of {inst pattern} {
+  if {![regexp "${pattern}\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> index]} {
+    error "no index in [$inst getName]"
+  }
+  return $index
+}
+
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Tiles and memories in order, west to east
+set tiles [lsort -command {apply {{a b} {expr {[index_of $a g_tile] - [index_of $b g_tile]}}}} \
+  [instances_of smap_tile]]
+set columns [lsort -command {apply {{a b} {expr {[index_of $a g_column] - [index_of $b g_column]}}}} \
+  [instances_of fakeregfile_128x64]]
+set point_table [instances_of fakeram7_64x256]
+if {[llength $point_table] != 1 || [llength $columns] % 2 != 0} {
+  error "expected one point table and an even number of buffer columns"
+}
+
+# Outline
+# The length is the tile row, and the height a sixth of it, on a step that keeps rows and the
+# M4 tracks in line.
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set tile_count [llength $tiles]
+set row_length [expr {$tile_count * $tile_width + ($tile_count - 1) * $row_channel + 2 * $row_end_margin}]
+set die_height [snap_up [expr {$row_length / 6.0}] 2.16]
+set die_width [expr {6 * $die_height}]
+set band [expr {$die_height - $row_south_margin - $tile_height}]
+puts [format "die %.3f x %.3f um, tile %.3f x %.3f um, north band %.2f um" \
+  $die_width $die_height $tile_width $tile_height $band]
+if {$band < $north_band} {
+  error [format "north band %.2f um is under the %.2f um needed" $band $north_band]
+}
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# Tile row along the south edge, all R0
+# Origins are on a 0.432 um step, so each tile's pins and tracks fall on the top's tracks.
+set pitch [expr {$tile_width + $row_channel}]
+set row_start [expr {($die_width - $tile_count * $tile_width - ($tile_count - 1) * $row_channel) / 2}]
+foreach tile $tiles {
+  set x [expr {round(($row_start + [index_of $tile g_tile] * $pitch) / 0.432) * 0.432}]
+  place_fixed $tile $x $row_south_margin R0
+}
+
+# Memory row along the north edge
+# Columns go in pairs, the even one mirrored, so the pins of both face a shared channel. The point
+# table sits in the middle of the row with its own pin channel on its west side.
+set column_width [expr {double([[[lindex $columns 0] getMaster] getWidth]) / $dbu}]
+set column_height [expr {double([[[lindex $columns 0] getMaster] getHeight]) / $dbu}]
+set table_width [expr {double([[[lindex $point_table 0] getMaster] getWidth]) / $dbu}]
+set table_height [expr {double([[[lindex $point_table 0] getMaster] getHeight]) / $dbu}]
+set pair_count [expr {[llength $columns] / 2}]
+set pair_width [expr {2 * $column_width + $pin_channel}]
+set memory_length [expr {$pair_count * $pair_width + $pair_count * $pair_gap + $pin_channel + $table_width}]
+set cursor [expr {($die_width - $memory_length) / 2}]
+set top_edge [expr {$die_height - $macro_top_margin}]
+
+proc on_step {value} {
+  expr {round($value / 0.432) * 0.432}
+}
+
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  if {$pair == $pair_count / 2} {
+    set cursor [expr {$cursor + $pin_channel}]
+    place_fixed [lindex $point_table 0] [on_step $cursor] [expr {$top_edge - $table_height}] R0
+    set cursor [expr {$cursor + $table_width + $pair_gap}]
+  }
+  set west [lindex $columns [expr {2 * $pair}]]
+  set east [lindex $columns [expr {2 * $pair + 1}]]
+  place_fixed $west [on_step $cursor] [expr {$top_edge - $column_height}] MY
+  set east_x [expr {$cursor + $column_width + $pin_channel}]
+  place_fixed $east [on_step $east_x] [expr {$top_edge - $column_height}] R0
+  set cursor [expr {$east_x + $column_width + $pair_gap}]
+}
+
+# Keep-outs
+# Rows are cut back from every tile and memory, and the short rows left in the tile channels are
+# dropped, so no cell sits against a block's pins or in a channel.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5

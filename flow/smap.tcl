@@ -1,0 +1,41 @@
+# Top level settings
+
+set design smap
+set sdc_file constraints/smap.sdc
+set level_macros {fakeregfile_128x64 fakeram7_64x256}
+set tile_views build/smap_tile/abstract
+set level_blocks [list smap_tile [dict create \
+  lef $tile_views/smap_tile.lef \
+  slow $tile_views/smap_tile.slow.lib \
+  fast $tile_views/smap_tile.fast.lib \
+  typical $tile_views/smap_tile.typical.lib]]
+source flow/row.tcl
+
+# Synthesis
+# The first threshold voltage gives the flops.
+set vt_list {LVT RVT SLVT}
+set synth_blackboxes {smap_tile}
+set synth_delay_ps 941
+
+# Floorplan
+# The outline is fixed by the tile row. Buffer macros sit in facing pairs around their pin
+# channels, with the point table in the middle of the row.
+set core_margin 1.08
+set macro_top_margin 2.16
+set pin_channel 12.096
+set pair_gap 2.16
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# Scan
+# The reset synchronizers stay off the chains.
+set scan_exclude {*u_reset_sync.*}
+
+# Power grid and taps
+set macro_halo 1.08
+
+# Placement and repair
+# Setup is repaired to a margin at placement, to leave room for the clock tree and routing.
+set place_density 0.60
+set setup_margin 20
+set max_layer M7

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# CI steps, each run to its end; the summary line counts them.
+cd "$(dirname "$0")/.."
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Bench and mutants at both levels
+step "tile bench and mutants" signoff run signoff/smap_tile.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/smap_tile.ci
+step "top bench and mutants" signoff run signoff/smap.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/smap.ci
+step "latency" bash tests/latency/run.sh
+
+# Flow through placement of both levels, and the placement gate
+step "place" make place THREADS="$threads"
+step "placement gate" make gate THREADS="$threads"
+step "floorplan and scan targets" make check-floorplan THREADS="$threads"
+
+# Constraints and taps before routing
+step "tile early" signoff run signoff/smap_tile.toml --early build/smap_tile/placed.odb -j "$threads"
+step "top early" signoff run signoff/smap.toml --early build/smap/placed.odb -j "$threads"
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
