@@ -1,44 +1,42 @@
-# Layout picture of a DEF, rendered by KLayout: klayout -zz -r flow/picture.py -rd def=... -rd lefs=a.lef,b.lef -rd out=x.png
+# Layout picture from the instance boxes that flow/picture.tcl writes.
+# klayout -zz -r flow/picture.py -rd boxes=X.txt -rd out=X.png [-rd width=1600]
 import pya
 
-lefs = [name for name in lefs.split(",") if name]
-width = int(globals().get("width", "1600"))
+image_width = int(globals().get("width", "1600"))
+styles = {"die": (0, 0xffffff, 0x000000), "logic": (1, 0x8fb3e0, 0x8fb3e0), "buffer": (2, 0x8fb3e0, 0x8fb3e0),
+          "register": (3, 0x3a6fb0, 0x3a6fb0), "memory": (4, 0xe0a040, 0x805010), "block": (5, 0xc8e6c8, 0x306030)}
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (1000/0)"
-config.produce_placement_blockages = False
-config.produce_regions = False
+layout = pya.Layout()
+with open(boxes) as stream:
+    rows = [line.split() for line in stream if line.strip()]
+layout.dbu = 1.0 / int(rows[0][5])
+cell = layout.create_cell("picture")
+layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in styles.items()}
+for row in rows:
+    kind = row[0]
+    x0, y0, x1, y1 = (int(value) for value in row[1:5])
+    cell.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
 
 view = pya.LayoutView()
-view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
+view.show_layout(layout, False)
+view.active_cellview().cell = cell
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.add_missing_layers()
-
-# Colours by layer: cell outlines grey, metals by level
-colours = {"OUTLINE": 0x808080, "M1": 0x4060c0, "M2": 0x40a040, "M3": 0xc08040, "M4": 0x8040c0,
-           "M5": 0xc04040, "M6": 0x40a0a0, "M7": 0xa0a040, "M8": 0x606060, "M9": 0x303030}
+by_number = {number: (kind, fill, frame) for kind, (number, fill, frame) in styles.items()}
 iterator = view.begin_layers()
 while not iterator.at_end():
-    layer = iterator.current()
-    name = layer.source_name.split(".")[0] if layer.source_name else layer.name
-    label = str(layer.source)
-    match = next((key for key in colours if label.startswith(key) or name == key), None)
-    layer.visible = match is not None
-    if match:
-        layer.fill_color = colours[match]
-        layer.frame_color = colours[match]
-        layer.dither_pattern = 1
-    view.set_layer_properties(iterator, layer)
+    properties = iterator.current()
+    kind, fill, frame = by_number[properties.source_layer]
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = 1 if kind == "die" else 0
+    view.set_layer_properties(iterator, properties)
     iterator.next()
-
-view.zoom_fit()
-box = view.box()
-height = max(200, int(width * box.height() / box.width()))
-view.save_image(out, width, height)
+bbox = cell.dbbox()
+image_height = max(100, int(image_width * bbox.height() / bbox.width()))
+view.resize(image_width, image_height)
+view.zoom_box(bbox.enlarged(bbox.width() * 0.005, bbox.width() * 0.005))
+view.save_image(out, image_width, image_height)

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner in mode ``func`` (ideal clocks before the clock tree); hold is
+at the fast corner. A dash means the stage had not been reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 2b3ee46
+     - ``smap_tile``
+     - detailed placement
+     - +31.3
+     - 0
+     - -
+     - -
+     - -
+     - 1,675 (59%)
+     - `001-placement <001-placement.rst>`_
+   * - 001
+     - 2b3ee46
+     - ``smap``
+     - detailed placement
+     - +18.1
+     - 0
+     - -
+     - -
+     - -
+     - 37,240 (57%)
+     - `001-placement <001-placement.rst>`_
