@@ -41,3 +41,36 @@ reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
 module = "smap_reset_sync"
 text = ["test_mode"]
 reason = "test_mode bypasses the reset synchronizers for scan only; the functional bench holds it low"
+
+# Clock-domain crossings between clk and cfg_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized in assertion and release; rst_n is also captured at once on the configuration side"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan, and shift holds both resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_to_core"]
+reason = "register request level into the core, two flops in u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_from_core", "core_alive"]
+reason = "core acknowledge and core-alive levels into the configuration side, two flops each; core_alive's pair is cleared by rst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_addr", "held_we", "held_wdata"]
+reason = "request fields held stable from before req_to_core rises until the core has copied them, taken by a clock gate enabled from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rdata_from_core"]
+reason = "read data held stable while the core's acknowledge is high, taken by a clock gate enabled from the acknowledge synchronizer"

@@ -45,6 +45,15 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
+# The bench is the top's, with the tile tested where it stands, so the top's SRAM models are named here
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
