@@ -30,7 +30,14 @@ define openroad_stage
 	@tail -1 build/$(1)/logs/$(3).log
 endef
 
-# Level rules: $(1) short name, $(2) design, $(3) RTL files, $(4) views of lower levels
+# Kit files for the GDS merge, read where they lie
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_64x256.lef
+
+# Level rules: $(1) short name, $(2) design, $(3) RTL files, $(4) views of lower levels,
+# $(5) layouts of lower levels, $(6) LEFs of macros and lower levels
 define level_rules
 build/$(2)/synth.stamp: $(3) flow/synth.tcl $(FLOW_BASE) flow/$(2).tcl FORCE
 	$$(stamp)
@@ -66,7 +73,14 @@ build/$(2)/global.stamp: build/$(2)/taps.odb flow/place.tcl $(FLOW_STAGE) flow/$
 build/$(2)/global.odb: build/$(2)/global.stamp
 	$$(call openroad_stage,$(2),place,global)
 
-build/$(2)/repair.stamp: build/$(2)/global.odb flow/repair.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+build/$(2)/stitch.stamp: build/$(2)/global.odb flow/stitch.tcl flow/stitch_$(2).tcl $(FLOW_STAGE) flow/$(2).tcl \
+    constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/stitch.odb: build/$(2)/stitch.stamp
+	$$(call openroad_stage,$(2),stitch,stitch)
+build/$(2)/scan_chains.txt: build/$(2)/stitch.odb
+
+build/$(2)/repair.stamp: build/$(2)/stitch.odb flow/repair.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
 	$$(stamp)
 build/$(2)/repair.odb: build/$(2)/repair.stamp
 	$$(call openroad_stage,$(2),repair,repair)
@@ -81,25 +95,57 @@ build/$(2)/reports.stamp: build/$(2)/placed.odb flow/report.tcl $(FLOW_STAGE) fl
 build/$(2)/reports/placed.shift.timing.rpt: build/$(2)/reports.stamp
 	$$(call openroad_stage,$(2),report,report.shift,MODE=shift)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-taps $(1)-global $(1)-repair $(1)-place
+build/$(2)/cts.stamp: build/$(2)/placed.odb flow/cts.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/cts.odb: build/$(2)/cts.stamp
+	$$(call openroad_stage,$(2),cts,cts)
+
+build/$(2)/routed.stamp: build/$(2)/cts.odb flow/route.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/routed.odb: build/$(2)/routed.stamp
+	$$(call openroad_stage,$(2),route,routed)
+
+# The ECO stage rewrites the final products even when it finds nothing to repair.
+build/$(2)/final.stamp: build/$(2)/routed.odb flow/eco.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/final.odb: build/$(2)/final.stamp
+	$$(call openroad_stage,$(2),eco,final)
+build/$(2)/final.def build/$(2)/final.v: build/$(2)/final.odb
+
+build/$(2)/final.gds: build/$(2)/final.def flow/gds.py $(5)
+	@mkdir -p build/$(2)/logs
+	$(TIME) klayout -zz -r flow/gds.py -rd design=$(2) -rd def_path=build/$(2)/final.def -rd out=$$@ \
+	  -rd lefs="$(KIT_LEFS) $(6)" -rd gds_files="$(KIT_GDS) $(5)" \
+	  > build/$(2)/logs/gds.log 2>&1 || (tail -20 build/$(2)/logs/gds.log; exit 1)
+	@tail -1 build/$(2)/logs/gds.log
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+$(1)-cts: build/$(2)/cts.odb
+$(1)-route: build/$(2)/routed.odb
+$(1)-final: build/$(2)/final.odb
+$(1)-gds: build/$(2)/final.gds
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-taps $(1)-global $(1)-stitch $(1)-repair $(1)-place
 $(1)-synth: build/$(2)/synth.v
 $(1)-floorplan: build/$(2)/floorplan.odb
 $(1)-scan: build/$(2)/scan.odb
 $(1)-pdn: build/$(2)/pdn.odb
 $(1)-taps: build/$(2)/taps.odb
 $(1)-global: build/$(2)/global.odb
+$(1)-stitch: build/$(2)/stitch.odb
 $(1)-repair: build/$(2)/repair.odb
 $(1)-place: build/$(2)/placed.odb build/$(2)/reports/placed.shift.timing.rpt
 endef
 
-# Tile abstract for the top: LEF and one Liberty view per corner, each from its own session
+# Tile abstract for the top: LEF and one Liberty view per corner, each from its own session, all
+# from the routed tile. The top's chains run through the tile's, so its chain listing goes too.
 TILE_VIEWS := build/smap_tile/abstract/smap_tile.lef \
   $(foreach corner,slow fast typical,build/smap_tile/abstract/smap_tile.$(corner).lib)
 
-$(eval $(call level_rules,tile,smap_tile,$(TILE_RTL),))
-$(eval $(call level_rules,top,smap,$(TOP_RTL),$(TILE_VIEWS)))
+$(eval $(call level_rules,tile,smap_tile,$(TILE_RTL),,,))
+$(eval $(call level_rules,top,smap,$(TOP_RTL),$(TILE_VIEWS) build/smap_tile/scan_chains.txt,build/smap_tile/final.gds,$(MACRO_LEFS) build/smap_tile/abstract/smap_tile.lef))
 
-build/smap_tile/abstract.stamp: build/smap_tile/placed.odb flow/abstract.tcl $(FLOW_STAGE) flow/smap_tile.tcl \
+build/smap_tile/abstract.stamp: build/smap_tile/final.odb flow/abstract.tcl $(FLOW_STAGE) flow/smap_tile.tcl \
     constraints/smap_tile.sdc FORCE
 	$(stamp)
 $(TILE_VIEWS) &: build/smap_tile/abstract.stamp
@@ -116,11 +162,27 @@ synth: tile-synth top-synth
 place: tile-place top-place
 abstract: tile-abstract
 
+.PHONY: cts route final gds signoff
+cts: tile-cts top-cts
+route: tile-route top-route
+final: tile-final top-final
+gds: tile-gds top-gds
+
+# Sign-off of both levels, the top after the tile whose run it needs. Both runs go ahead even
+# when the first fails, and the target fails if either does.
+signoff: gds
+	status=0; \
+	signoff run signoff/smap_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/smap.toml -j $(THREADS) || status=1; \
+	exit $$status
+
 # Floorplan and scan targets on the placed levels
-.PHONY: check-floorplan
-check-floorplan: build/smap_tile/placed.odb build/smap/placed.odb
+.PHONY: check-floorplan tile-check-floorplan top-check-floorplan
+tile-check-floorplan: build/smap_tile/placed.odb
 	LEVEL=smap_tile openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+top-check-floorplan: build/smap/placed.odb
 	LEVEL=smap openroad -exit -no_init tests/floorplan/check_floorplan.tcl
+check-floorplan: tile-check-floorplan top-check-floorplan
 
 # Placement gate: constraints that match nothing, unconstrained endpoints, illegal macros and
 # unconnected supplies stop the flow, in each mode
@@ -152,10 +214,15 @@ mutants:
 latency:
 	bash tests/latency/run.sh
 
-early: build/smap_tile/placed.odb build/smap/placed.odb
+early: build/smap_tile/placed.odb build/smap/synth.v
 	signoff run signoff/smap_tile.toml --early build/smap_tile/placed.odb -j $(THREADS)
-	signoff run signoff/smap.toml --early build/smap/placed.odb -j $(THREADS)
+	signoff run signoff/smap.toml --early build/smap/synth.v -j $(THREADS)
 
 # Continuous integration: the README's test command
 ci:
 	bash tests/ci.sh
+
+# Four-state simulation: no control output unknown after reset
+.PHONY: fourstate
+fourstate:
+	sh tests/fourstate/run.sh

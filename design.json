@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rates",
+      "+test=lanes",
       "+test=starve",
       "+test=table_busy",
       "+test=core_reset",

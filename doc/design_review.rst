@@ -30,7 +30,9 @@ First review
        read. A stall for FEC data, or a stop, drops the window and queue,
        and the rows are read again. Latency counts from the last read.
      - Latency test from a drained buffer with FEC gaps of 20 to 100
-       cycles at pointer 200, 600 and 1,000; bench run ``test=starve``.
+       cycles at pointer 200, 600 and 1,000 (at nine lanes a tile the
+       pointer reaches those bits exactly); bench run ``test=starve``,
+       which also checks the exact restart timing.
    * - R2
      - A point-table read in mid-frame takes an issue slot, so a frame at
        rate 2^22 carries 4,095 subframes and comes out 832 bits short.
@@ -50,9 +52,10 @@ First review
      - high
      - The clock gate wrapper forces its enable on while its domain is in
        reset.
-     - Bench run ``test=core_reset``: read back every register, and
-       ``sym_valid`` low until RUN is written again; sign-off gate
-       simulation from random starts.
+     - Bench run ``test=core_reset``: read back every register,
+       ``sym_valid`` low until RUN is written again, and core resets while
+       stopped and in a stall, after which ``sym_data`` must be 0; sign-off
+       gate simulation from random starts.
    * - R4
      - A TABLE_CMD write is performed and the core is reset before the
        acknowledge reaches the configuration side. After the reset the
@@ -63,7 +66,7 @@ First review
        request in flight without waiting and sets ABORTED, and holds new
        requests until the core is out of reset. The core acts only on a
        request edge seen after its own reset ends.
-     - Bench run ``test=core_reset``: a core reset during a TABLE_CMD
+     - Bench run ``test=core_reset_port``: a core reset during a TABLE_CMD
        write, a request raised during the reset, and an access in the
        first cycle after it ends.
    * - R5
@@ -94,8 +97,9 @@ First review
        two steps. ``fec_ready`` is cleared one edge before the logic, so
        every beat that moves is captured before the reset clears the
        buffer.
-     - Bench run ``test=core_reset``: no beat moves after ``fec_ready``
-       falls, and ``fec_ready`` changes only just after a ``clk`` edge.
+     - Bench run ``test=core_reset_port``: no beat moves after
+       ``fec_ready`` falls, and ``fec_ready`` changes only just after a
+       ``clk`` edge.
    * - R8
      - At eight lanes a tile the pointer moves by 768 or 832 bits, so
        eight 64-position shifters never move, and lane 8 starts at bit
@@ -150,7 +154,8 @@ Second review
      - The configuration side captures the core reset asynchronously and
        holds it until the core is out of reset, then ends the request in
        flight with ABORTED.
-     - Bench run ``test=core_reset``: a 1 ns core reset during a request.
+     - Bench run ``test=core_reset_port``: 1 ns core resets at several
+       points of a request.
    * - S2
      - Gating ``fec_ready`` by the asynchronous reset changes it inside
        the FEC encoder's setup window, which corrupts the encoder.
@@ -158,8 +163,9 @@ Second review
      - Both resets are synchronized in assertion and release, in two
        steps: the port register facing the other side first, the logic one
        edge later.
-     - Bench run ``test=core_reset``: ``fec_ready`` changes only just after
-       a ``clk`` edge, and no beat is lost between the two sides.
+     - Bench run ``test=core_reset_port``: ``fec_ready`` changes only just
+       after a ``clk`` edge, and no beat moves after it falls. Beats that
+       moved before are discarded with the buffer, as specified.
    * - S3
      - The mapping from a bit group to coordinates was not defined, so a
        receiver with another D4 basis or bit order decodes wrong bits.
@@ -167,8 +173,8 @@ Second review
      - The equations, the bit order within the group and the stream, and
        an example are given in the interface specification, and the model
        follows them.
-     - Bench runs ``test=rates`` against the model; lane arithmetic checked
-       over every group.
+     - Bench run ``test=lanes``: every 12-bit and 13-bit group on all four
+       lattice pairs (49,152 lane inputs) against the model.
    * - S4
      - A staging write after a commit but before the frame start mixes
        two configurations in one frame.

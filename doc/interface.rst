@@ -165,11 +165,22 @@ symbols come out after edge F+8. A frame start also applies a pending
 configuration and starts issue if RUN is set (below). While issue is stalled
 or stopped a frame start still reloads the credit.
 
-When issue starts from a stop, or goes on after a stall, the window must
-first be filled again, so the first subframe is decided at F+3 at the earliest
-(or four edges after the beat that completes its rows moves). Because the
-credit was loaded at F+1, that subframe has the same mode as if it had been
-decided at F+1.
+When issue starts from a stop, or goes on after a stall, the window is
+filled again first. Below, F is the edge that samples the frame start, M the
+edge at which the beat that completes the waiting subframe's rows moves, and
+S the first edge of a stall without a decision.
+
+* A start from a stop decides its first subframe at exactly F+3 when that
+  subframe's first row and the row after it moved at F-1 or earlier, and
+  otherwise between max(F+3, M+4) and two edges later.
+* After a stall in which no frame start acts, the next subframe is decided
+  at exactly max(S, M)+4.
+* A frame start that acts during a stall can change the waiting subframe's
+  mode and rows. The next subframe is then decided no earlier than M+4 and
+  no later than two edges after the later of max(S, M)+4 and F+4.
+
+Because the credit was loaded when the frame start acted, the first subframe
+has the same mode as if it had been decided at F+1.
 
 Run and stop
 ------------
@@ -209,6 +220,12 @@ holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack``
 is high (0 for a write). The master then drops ``cfg_req``, the block drops
 ``cfg_ack``, and only then may the master raise ``cfg_req`` again. Every
 register lives in the core domain except STATUS.ABORTED.
+
+``cfg_ack`` rises no earlier than the fourth ``cfg_clk`` edge after the edge
+that first samples ``cfg_req`` high, unless a core reset ends the request. A
+request that waits for a core reset to end is acknowledged no earlier than the
+eighth ``cfg_clk`` edge after the core's edge D+3. Both bounds come from the
+two-flop synchronizers and hold at any phase of the two clocks.
 
 =========  ====================  ======  ============================================
 Index      Name                  Access  Fields
@@ -264,7 +281,9 @@ Core reset (``rst_n``):
 
 Configuration reset (``cfg_rst_n``): if ``cfg_rst_n`` is first sampled low
 at ``cfg_clk`` edge X, ``cfg_ack`` is low after edge X+2 and the configuration
-side is idle after X+3, as on the core side. The core goes on running with its
+side is idle after X+3, as on the core side. A configuration reset of any
+length has the full effect, provided ``cfg_clk`` runs: a pulse that falls
+between two ``cfg_clk`` edges counts as sampled at the next edge (X). The core goes on running with its
 registers unchanged. A request that had already been passed to the core is
 performed exactly once there, and its acknowledge is lost. After a
 configuration reset a request is taken only once ``cfg_req`` has been seen

@@ -181,3 +181,76 @@ repeater, about 105 ps at SS with derate, budgeted as 120 ps. Its outputs keep
 the block's 376 ps plus the top's port buffer and its short wire to the south
 edge, about 40 ps, so 420 ps. The core reset comes from one register and may
 run the length of the block, so it gets 376 ps.
+
+Floorplan
+---------
+
+The outline is a 6:1 rectangle, long side east to west, between the FEC
+encoder (north) and the transmit pulse-shaping filter (south). Its length is
+the tile row, so the tile is sized first.
+
+.. list-table:: Derived sizes (run 001)
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Tile cell area
+     - synthesized cells with scan flops in place of plain ones
+     - 1,538.6 um2
+   * - Tile core area
+     - cell area x 1.10 (taps, repair, tree) / 0.58
+     - 2,918 um2
+   * - Tile core
+     - width w from 8 w^2 + b w - 6 A = 0, so that the top keeps a 62 um
+       north band; height A / w, both on the site grid
+     - 72.036 x 39.420 um
+   * - Tile outline
+     - core plus a 1.08 um margin on each side
+     - 74.196 x 41.580 um
+   * - Die length
+     - 8 tiles, 7 channels of 4.32 um, 2 end margins of 5.4 um
+     - 635.040 um
+   * - Die height
+     - length / 6
+     - 105.840 um
+   * - North band
+     - height less the tile and a 2.16 um gap under it
+     - 62.10 um
+
+The tiles are placed R0 in one row along the south edge, west to east, with
+their symbol outputs on their south edges facing the ``sym_data`` pins. The
+plan's figures (90 by 58 um a tile, 800 by 133 um) rested on the estimate of
+25,000 cells a tile; the real tile is half that size, so the die is shorter.
+
+===================  ======================================================
+Region               Contents
+===================  ======================================================
+South band           tiles 0 to 7, R0, channels of 4.0 to 4.4 um
+North band, centre   sixteen buffer macros in one row along the north edge
+                     in facing pairs (R0 and MY) around 12 um pin channels,
+                     the point table in the middle, the credit loop under
+                     the point table, the chunk rotation under the buffer
+North band           the feeder slices, placed by the tool toward their
+                     tiles and the rotation
+North edge           ``fec_data`` pins above the macro that stores each
+                     chunk, ``fec_ready``, ``fec_valid``, ``frame_start``
+                     near the centre
+West edge            configuration port, clocks, resets, scan inputs
+East edge            scan outputs
+===================  ======================================================
+
+The macros' pins are all on their west edges on M4, which is why they face
+each other in pairs. Tile inputs (``in_*`` and ``reset``, 298 pins at nine lanes) are on
+the tile's north edge, its 360 outputs on its south edge, on M3 and M5, and
+its clock pin in the middle of the north edge.
+
+Power
+-----
+
+The top grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 for the
+main supply. M6 and M8 both run east to west, so full-height M7 straps
+(0.544 um at a 10.8 um pitch) join them; signals still route on M1 to M7
+between them. The tile's supply pins are its M5 straps, which the top joins
+from M6. Static IR drop is shared out as 1.0% to the tile and 2.0% to the top,
+since the two add. The macros count 1.2 mW each and the point table 2.5 mW.

@@ -87,3 +87,50 @@ proc report_threshold_mix {} {
   puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $total [dict get $counts L] \
     [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
 }
+
+# Slow and fast corners in one session, for repair once the clock tree is built
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  source $::kit_dir/liberty_suppressions.tcl
+  foreach corner $corners {
+    foreach lib [cell_libs $corner $::vt_list] {
+      read_liberty -corner $corner $lib
+    }
+    foreach name $::level_macros {
+      read_liberty -corner $corner [macro_lib $name]
+    }
+    foreach {block view} $::level_blocks {
+      read_liberty -corner $corner [dict get $view $corner]
+    }
+  }
+}
+
+proc load_stage_corners {stage {mode func}} {
+  read_corner_views {slow fast}
+  read_db $::out/$stage.odb
+  read_constraints $mode
+  set_parasitics
+  set_dont_use $::dont_use_cells
+}
+
+proc report_corners {stage} {
+  set file $::out/reports/$stage.timing.rpt
+  file mkdir [file dirname $file]
+  sta::redirect_file_begin $file
+  foreach corner {slow fast} {
+    puts "mode $::SIGNOFF_MODE, corner $corner"
+    report_checks -scenes $corner -path_delay max -format slack_only -digits 1
+    report_checks -scenes $corner -path_delay min -format slack_only -digits 1
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
+  }
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_design_area
+  report_threshold_mix
+  sta::redirect_file_end
+}

@@ -1,6 +1,6 @@
 # Timing-driven repair at the slow corner
 source flow/common.tcl
-load_stage global
+load_stage stitch
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole level, so each load gets its own

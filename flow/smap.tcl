@@ -30,6 +30,8 @@ set pin_layers_horizontal {M4 M6}
 # Scan
 # The reset synchronizers stay off the chains.
 set scan_exclude {*u_reset_sync.*}
+# The first stages of the other synchronizers are scan flops that stay off the chains.
+set scan_unstitched {*sync.stage1_reg*}
 
 # Power grid and taps
 set macro_halo 1.08
@@ -39,3 +41,19 @@ set macro_halo 1.08
 set place_density 0.60
 set setup_margin 20
 set max_layer M7
+
+# Clock tree
+# The tree's root sits in the middle of the row, so the builder runs a trunk to it from the west
+# pin and balances the registers, the gates and each tile's clock pin from there. A tile counts
+# with the insertion delay of its Liberty view.
+set gate_move_sinks 50
+set macro_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram7_64x256 {clk}}
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set cts_setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER FILLERxp5}

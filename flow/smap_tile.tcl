@@ -24,6 +24,7 @@ set pin_layers_horizontal {M4}
 # Scan
 # The tile has no reset synchronizer, so every flop goes on the chains.
 set scan_exclude {}
+set scan_unstitched {}
 
 # Power grid and taps
 set strap_pitch 2.976
@@ -34,3 +35,17 @@ set macro_halo 0
 set place_density 0.70
 set setup_margin 20
 set max_layer M5
+
+# Clock tree
+# About 1,300 flops behind four stage gates, clustered in groups that one BUFx4 drives
+set gate_move_sinks 50
+set macro_clock_pins {}
+set clock_buffer_sizes {4 8 12}
+set clock_cluster_size 20
+set clock_cluster_diameter 20
+set cts_setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER FILLERxp5}

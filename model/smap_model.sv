@@ -109,8 +109,22 @@ package smap_model;
     int unsigned seed;
     local beat_t cache [longint];
 
+    // Counting stretch: from beat sweep_beat of sweep_epoch on, the w-bit group at stream position
+    // sweep_base + w v holds v mod 2^w, so lanes aligned to sweep_base see every value in turn
+    int sweep_epoch = -1;
+    longint sweep_beat;
+    longint sweep_base;
+    int sweep_width;
+
     function new(int unsigned seed);
       this.seed = seed;
+    endfunction
+
+    function void start_sweep(int epoch, longint first_beat, longint base, int width);
+      sweep_epoch = epoch;
+      sweep_beat = first_beat;
+      sweep_base = base;
+      sweep_width = width;
     endfunction
 
     // Mostly random beats, with some all-ones, all-zeros and alternating ones
@@ -130,6 +144,15 @@ package smap_model;
           2: value[32*word +: 32] = 32'haaaa_aaaa;
           default: value[32*word +: 32] = mix32(base + 32'h632b_e5ab * word);
         endcase
+      end
+      if (epoch == sweep_epoch && index >= sweep_beat) begin
+        for (int b = 0; b < ROW_BITS; b++) begin
+          longint offset;
+          offset = index * ROW_BITS + b - sweep_base;
+          if (offset >= 0) begin
+            value[b] = ((offset / sweep_width) >> (offset % sweep_width)) & 1;
+          end
+        end
       end
       cache[key] = value;
       return value;

@@ -42,6 +42,11 @@ module = "smap_reset_sync"
 text = ["test_mode"]
 reason = "test_mode bypasses the reset synchronizers for scan only; the functional bench holds it low"
 
+[[coverage.exclude]]
+module = "smap_regs"
+text = ["default: begin"]
+reason = "the access state has five codes in three bits, and no input reaches the other three"
+
 # Clock-domain crossings between clk and cfg_clk, and the asynchronous resets
 [[crossing]]
 scheme = "reset"

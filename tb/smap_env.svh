@@ -78,7 +78,9 @@
 
   task automatic finish_bench();
     $display("FIGURE cycles %0d", edge_count);
-    $display("checked %0d subframes and %0d frames in %0d cycles", subframes_checked, reference.frames_checked, edge_count);
+    $display("checked %0d subframes, %0d frames and %0d restarts in %0d cycles", subframes_checked, reference.frames_checked,
+             restarts_checked, edge_count);
+    $display("lane inputs checked: %0d of %0d", lane_inputs_seen, 6 * 8192);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -128,6 +130,12 @@
   longint first_reset_edge = -1;
   int core_reset_falls = 0;
   realtime alive_time = 0;
+  longint cfg_edge_count = 0;
+  longint alive_cfg_edge = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_count++;
+  end
 
   always @(posedge clk) begin
     edge_count++;
@@ -147,6 +155,7 @@
     end
     if (!reset_sampled && reset_high_edge >= 0 && edge_count == reset_high_edge + 3) begin
       alive_time = $realtime;
+      alive_cfg_edge = cfg_edge_count;
     end
   end
 
@@ -229,6 +238,8 @@
   longint valid_cycles = 0;
   longint last_decision = -1;
   longint last_act = -1;
+  longint start_act = -1;
+  int restarts_checked = 0;
   int commits_first_frame = 0;
   int commits_second_frame = 0;
 
@@ -240,6 +251,26 @@
   } issued_t;
 
   issued_t issued_log [$];
+
+  // Lane inputs seen, by {13-bit, Z4 coding, 8Z4 shaping, group}: 4 x 8,192 + 4 x 4,096 can occur
+  bit lane_inputs [65536] = '{default: 1'b0};
+  int lane_inputs_seen = 0;
+
+  function automatic void note_lane_inputs(subframe_t subframe);
+    table_row_t row;
+    int width;
+    logic [15:0] index;
+    row = reference.table_rows[subframe.mode];
+    width = subframe.thirteen ? 13 : 12;
+    for (int lane = 0; lane < LANES; lane++) begin
+      index = {subframe.thirteen, row[CODING_Z4_BIT], row[SHAPING_Z4_BIT],
+               stream.group(model_epoch, subframe.pointer + lane * width, width)};
+      if (!lane_inputs[index]) begin
+        lane_inputs[index] = 1;
+        lane_inputs_seen++;
+      end
+    end
+  endfunction
 
   function automatic void report_mismatch(longint decision, subframe_t expected);
     int shown;
@@ -283,6 +314,51 @@
     end
   endfunction
 
+  // Restart timing, with F the edge that samples the frame start (acting at F+1), M the edge at which
+  // the beat completing the subframe's rows moved, and S the first edge without a decision in a stall.
+  // A start from a stop decides at F+3 when the subframe's first row and the row above it were there
+  // by F-1, else at max(F+3, M+4) or up to two edges later. A stall with no frame start acting in it
+  // ends at exactly max(S, M)+4. A frame start in the stall can change the waiting subframe's mode
+  // and rows, so there it ends between M+4 and two edges after the later of max(S, M)+4 and F+4.
+  function automatic void check_restart(longint decision, longint first_row, longint last_row);
+    longint beat;
+    longint next_beat;
+    longint earliest;
+    longint latest;
+    bit exact;
+    string kind;
+    beat = accept_edge[row_key(model_epoch, last_row)];
+    next_beat = accept_edge.exists(row_key(model_epoch, first_row + 1)) ? accept_edge[row_key(model_epoch, first_row + 1)] : decision;
+    if (start_act >= 0) begin
+      kind = "a start from a stop";
+      earliest = start_act + 2 > beat + 4 ? start_act + 2 : beat + 4;
+      exact = next_beat < start_act - 1;
+      latest = earliest + 2;
+      start_act = -1;
+    end
+    else if (last_decision >= 0 && decision > last_decision + 1) begin
+      kind = "a stall";
+      earliest = last_decision + 1 > beat ? last_decision + 5 : beat + 4;
+      exact = last_act < last_decision;
+      latest = (earliest > last_act + 3 ? earliest : last_act + 3) + 2;
+      if (!exact) begin
+        earliest = beat + 4;
+      end
+    end
+    else begin
+      return;
+    end
+    restarts_checked++;
+    if (exact && decision != earliest) begin
+      fail($sformatf("first subframe after %s decided at edge %0d, expected at %0d (previous decision %0d, last row's beat at %0d)",
+                     kind, decision, earliest, last_decision, beat));
+    end
+    else if (!exact && (decision < earliest || decision > latest)) begin
+      fail($sformatf("first subframe after %s decided at edge %0d, outside %0d to %0d (previous decision %0d, last row's beat at %0d, frame start acting at %0d)",
+                     kind, decision, earliest, latest, last_decision, beat, last_act));
+    end
+  endfunction
+
   function automatic void check_subframe(longint decision);
     subframe_t expected;
     longint last_row;
@@ -296,8 +372,8 @@
       return;
     end
     reference.issue(stream, model_epoch, expected);
+    note_lane_inputs(expected);
     subframes_checked++;
-    last_decision = decision;
     last_row = (expected.pointer + expected.bits - 1) / ROW_BITS;
     if (!accept_edge.exists(row_key(model_epoch, last_row))) begin
       fail($sformatf("subframe at pointer %0d decided at edge %0d before row %0d arrived", expected.pointer, decision, last_row));
@@ -306,6 +382,10 @@
       fail($sformatf("subframe at pointer %0d decided at edge %0d, row %0d arrived at edge %0d",
                      expected.pointer, decision, last_row, accept_edge[row_key(model_epoch, last_row)]));
     end
+    else begin
+      check_restart(decision, expected.pointer / ROW_BITS, last_row);
+    end
+    last_decision = decision;
     if (sym_mode !== expected.mode) begin
       fail($sformatf("sym_mode %0d for the subframe decided at edge %0d (pointer %0d), expected %0d",
                      sym_mode, decision, expected.pointer, expected.mode));
@@ -319,6 +399,8 @@
   endfunction
 
   function automatic void process_frame(longint act);
+    bit was_issuing;
+    was_issuing = reference.issuing;
     if (reset_clear_edge >= 0 && act >= reset_clear_edge && (reset_high_edge < 0 || act <= reset_high_edge + 3)) begin
       return;
     end
@@ -340,6 +422,9 @@
           register_events[i].taken = 1;
           ambiguous = 1;
           last_act = act;
+          if (!was_issuing && reference.issuing) begin
+            start_act = act;
+          end
           return;
         end
       end
@@ -351,6 +436,9 @@
     last_act = act;
     if (!reference.frame_start()) begin
       fail(reference.message);
+    end
+    if (!was_issuing && reference.issuing) begin
+      start_act = act;
     end
   endfunction
 
@@ -400,6 +488,8 @@
       reference.core_reset();
       ambiguous = 0;
       model_epoch++;
+      last_decision = -1;
+      start_act = -1;
     end
 
     while (frame_acts.size() > 0 && frame_acts[0] <= decision) begin
@@ -546,6 +636,11 @@
   logic cfg_ack_before = 1'b0;
 
   logic cfg_req_at_edge = 1'b0;
+  realtime cfg_reset_fall_time = -1000.0;
+
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_fall_time = $realtime;
+  end
 
   always @(posedge cfg_clk) begin
     cfg_edge_time = $realtime;
@@ -575,7 +670,8 @@
       if (cfg_ack === 1'b1 && cfg_ack_before !== 1'b1 && !cfg_req_at_edge) begin
         fail("cfg_ack rose with no request");
       end
-      if (cfg_ack === 1'b0 && cfg_ack_before === 1'b1 && cfg_req_at_edge && cfg_rst_n) begin
+      if (cfg_ack === 1'b0 && cfg_ack_before === 1'b1 && cfg_req_at_edge && cfg_rst_n &&
+          $realtime - cfg_reset_fall_time > 4 * cfg_period_ns) begin
         fail("cfg_ack fell while the request was still high");
       end
       if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1) begin
@@ -616,6 +712,9 @@
     int falls;
     bit in_flight_hit;
     bit return_phase_hit;
+    bit aborted;
+    bit waited_reset;
+    longint raise_edge;
     logic [31:0] mask;
     result = '{default: 0};
     if (hold_frames) begin
@@ -630,6 +729,7 @@
     result.low = edge_count;
     result.raise_time = $realtime;
     result.reset_hit = !rst_n || !core_alive();
+    raise_edge = cfg_edge_count;
     if (record) begin
       register_events.push_back('{edge_count, OPEN_WINDOW, write, index, data, '1, 1'b0});
     end
@@ -665,6 +765,20 @@
     end
     if (result.acked && write && cfg_rdata !== '0) begin
       fail($sformatf("cfg_rdata 0x%08h with the acknowledge of a write", cfg_rdata));
+    end
+
+    // Least acknowledge latency: the request and the core's answer each cross two synchronizer
+    // flops, and a request that waits for a core reset to end crosses only once the core's own
+    // alive flag has come through its synchronizer.
+    aborted = in_flight_hit && !return_phase_hit;
+    waited_reset = result.reset_hit && !in_flight_hit && (core_reset_falls == falls || reset_fall_time < result.ack_time);
+    if (result.acked && !result.interrupted && !aborted && cfg_edge_count - raise_edge < 5) begin
+      fail($sformatf("acknowledge of 0x%02h on the cfg_clk edge %0d after the request, before the fifth",
+                     index, cfg_edge_count - raise_edge));
+    end
+    if (result.acked && !result.interrupted && !aborted && waited_reset && cfg_edge_count - alive_cfg_edge < 8) begin
+      fail($sformatf("acknowledge of 0x%02h on the cfg_clk edge %0d after the core left reset, before the eighth",
+                     index, cfg_edge_count - alive_cfg_edge));
     end
 
     // A request without its acknowledge when rst_n fell is aborted and reads 0. Once acknowledged

@@ -113,7 +113,54 @@ module smap_tb;
     configure(0, 24'h800000, 24'h800000);
     wait_frames(1);
     wait_cycles(200);
+
+    // Every bit of the initial credit and rate decides the first subframe of these frames
+    scenario = "rates: carry on the first subframe only";
+    configure(1, 24'h000001, 24'hffffff);
+    wait_frames(2);
+
+    scenario = "rates: carry from the second subframe on";
+    configure(1, 24'hffffff, 24'h000000);
+    wait_frames(2);
     require_valid = 0;
+    settle();
+  endtask
+
+  // Counting stretch of w-bit groups, aligned to the lane groups, then each setting for a whole frame
+  task automatic sweep_settings(input int width);
+    longint first_beat;
+    longint base;
+    first_beat = beats_sent + 1;
+    base = first_beat * ROW_BITS;
+    base += ((reference.pointer - base) % width + width) % width;
+    stream.start_sweep(fec_epoch, first_beat, base, width);
+    wait_cycles(150);
+    for (int setting = 0; setting < 4; setting++) begin
+      scenario = $sformatf("lanes: every %0d-bit group with setting %0d", width, setting);
+      cfg_write(REG_SETTING, setting);
+      cfg_write(REG_COMMIT, 32'h1);
+      wait_frames(2);
+    end
+  endtask
+
+  // Every bit group through every lane position on each pair of lattices; a frame holds 130
+  // subframes, more than the 114 that a counting stretch of 8,192 groups needs
+  task automatic test_lanes();
+    scenario = "lanes: setup";
+    for (int setting = 0; setting < 4; setting++) begin
+      load_row(2 * setting, random_row(seed * 389 + 2 * setting, setting[1], setting[0]));
+      load_row(2 * setting + 1, random_row(seed * 389 + 2 * setting + 1, setting[1], setting[0]));
+    end
+    start_issue(0, 24'hffffff, 24'hffffff, 130);
+    sweep_settings(13);
+
+    scenario = "lanes: 12-bit subframes";
+    configure(0, 24'h000000, 24'h000000);
+    wait_frames(1);
+    sweep_settings(12);
+    if (lane_inputs_seen != 6 * 8192) begin
+      fail($sformatf("%0d of %0d lane inputs checked", lane_inputs_seen, 6 * 8192));
+    end
     settle();
   endtask
 
@@ -137,7 +184,9 @@ module smap_tb;
       $display("stall %0d: subframe at bit %0d of its row waited %0d cycles", i, offset, gaps[i]);
     end
 
+    // With no subframe at the frame start, the credit is loaded from the initial credit alone
     scenario = "starve: frame start while stalled";
+    configure(4, 24'h000001, 24'hffffff);
     fec_limit = beats_sent + 3;
     wait_drained(400);
     pulse_frame();
@@ -146,6 +195,7 @@ module smap_tb;
     wait_cycles(40);
 
     scenario = "starve: two frame starts with no subframe between";
+    configure(4, 24'hffffff, 24'h000000);
     fec_limit = beats_sent + 2;
     wait_drained(400);
     pulse_frame();
@@ -156,6 +206,7 @@ module smap_tb;
     wait_cycles(40);
 
     scenario = "starve: frame starts on consecutive cycles in flow";
+    configure(4, 24'h9d89d8, 24'h3c3c3c);
     frame_request = 2;
     wait_cycles(40);
 
@@ -283,6 +334,24 @@ module smap_tb;
     cfg_write(REG_CONTROL, 32'h1);
     wait_first_subframe(460);
     wait_cycles(100);
+
+    // The outputs hold the last subframe here, and the reset must still clear them
+    scenario = "core_reset: reset in a stall for FEC data";
+    fec_limit = beats_sent;
+    wait_drained(400);
+    wait_cycles(10);
+    core_reset_pulse(6 * period_ns, 0.4);
+    fec_limit = -1;
+    configure(6, 24'h6a5f3c, 24'h0f0f0f);
+    cfg_write(REG_CONTROL, 32'h1);
+    wait_first_subframe(460);
+    wait_cycles(60);
+
+    scenario = "core_reset: reset while stopped";
+    cfg_write(REG_CONTROL, 32'h0);
+    wait_cycles(20);
+    core_reset_pulse(6 * period_ns, 0.4);
+    cfg_check(REG_STATUS);
     settle();
   endtask
 
@@ -682,6 +751,48 @@ module smap_tb;
     cfg_check(REG_INIT_CREDIT);
     cfg_check(REG_STATUS);
 
+    // A pulse that no cfg_clk edge samples still resets the configuration side: the acknowledge
+    // falls, the held request is not taken again, and its write stays performed once.
+    scenario = "cfg_reset: pulse between two cfg_clk edges with the acknowledge high";
+    value = next_random() & 32'h00ff_ffff;
+    @(negedge cfg_clk);
+    cfg_we = 1'b1;
+    cfg_addr = REG_RATE;
+    cfg_wdata = value;
+    cfg_req = 1'b1;
+    result.low = edge_count;
+    repeat (CFG_TIMEOUT) begin
+      if (cfg_ack !== 1'b1) begin
+        @(negedge cfg_clk);
+      end
+    end
+    if (cfg_ack !== 1'b1) begin
+      fail("no acknowledge for a write to RATE");
+    end
+    result.high = edge_count;
+    register_events.push_back('{result.low, result.high, 1'b1, REG_RATE, value, '1, 1'b0});
+    @(posedge cfg_clk);
+    #1.0;
+    cfg_rst_n = 1'b0;
+    #1.0;
+    cfg_rst_n = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    #0.1;
+    if (cfg_ack !== 1'b0) begin
+      fail("cfg_ack still high two edges after a configuration reset pulse between two cfg_clk edges");
+    end
+    repeat (10) begin
+      @(negedge cfg_clk);
+      if (cfg_ack !== 1'b0) begin
+        fail("acknowledge for a request held high through a configuration reset pulse");
+      end
+    end
+    cfg_req = 1'b0;
+    aborted_state = 0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_check(REG_RATE);
+    cfg_check(REG_STATUS);
+
     scenario = "cfg_reset: stop and restart with rows in the window";
     cfg_write(REG_CONTROL, 32'h0);
     cfg_check(REG_STATUS);
@@ -717,6 +828,7 @@ module smap_tb;
     case (test)
       "workload": test_workload();
       "rates": test_rates();
+      "lanes": test_lanes();
       "starve": test_starve();
       "table_busy": test_table_busy();
       "core_reset": test_core_reset();

@@ -26,14 +26,18 @@ step "tile bench and mutants" signoff run signoff/smap_tile.toml --only lock,des
 step "top bench and mutants" signoff run signoff/smap.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/smap.ci
 step "latency" bash tests/latency/run.sh
 
-# Flow through placement of both levels, and the placement gate
-step "place" make place THREADS="$threads"
-step "placement gate" make gate THREADS="$threads"
-step "floorplan and scan targets" make check-floorplan THREADS="$threads"
+# Flow through placement of the tile, the main partition, with its placement gate
+# The top is placed against the routed tile's views, so CI takes it through synthesis only and
+# judges its constraints on that netlist.
+step "tile placement" make tile-place THREADS="$threads"
+step "tile placement gate" make tile-gate THREADS="$threads"
+step "tile floorplan and scan targets" make tile-check-floorplan THREADS="$threads"
+step "top synthesis" make top-synth THREADS="$threads"
 
 # Constraints and taps before routing
 step "tile early" signoff run signoff/smap_tile.toml --early build/smap_tile/placed.odb -j "$threads"
-step "top early" signoff run signoff/smap.toml --early build/smap/placed.odb -j "$threads"
+step "top early" signoff run signoff/smap.toml --early build/smap/synth.v -j "$threads"
+step "four-state" sh tests/fourstate/run.sh
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,0 +1,57 @@
+# Global and detailed routing, fill
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage_corners cts
+set block [ord::get_db_block]
+
+# Global route
+# Congestion is judged here. Without -allow_congestion the router stops the stage on any
+# overflow that is left, so detailed routing never starts on a congested design.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+file mkdir $out/reports
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute.before.func
+
+# Repair on the global routes
+# The scan controls are freed for hold only, as after the tree. The design is then routed
+# globally once more from scratch, because the incremental router stopped on this block
+# (GRT-0228).
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set_case_analysis 0 $test_controls
+detailed_placement
+global_connect
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.repaired.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute.func
+
+# Antennas
+# The kit's technology LEF states no antenna rules and the library has no diode, so this check
+# can only confirm that nothing is to be repaired.
+check_antennas
+
+# Detailed route
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+
+# Fill
+# Rows keep the threshold voltage of the cells on them, so every flavour's filler is offered.
+filler_placement [concat {*}[lmap vt $vt_list {lmap name $fill_cells {format %s_ASAP7_75t_%s $name [vt_tag $vt]}}]]
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage routed
+write_def $out/routed.def
+
+# Routed timing from extracted parasitics
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/routed.spef
+}
+report_corners routed.func
