@@ -226,3 +226,9 @@ ci:
 .PHONY: fourstate
 fourstate:
 	sh tests/fourstate/run.sh
+
+# Threshold mix: SLVT at most 35% of each level's cells
+.PHONY: vt-share
+vt-share: build/smap_tile/final.odb build/smap/final.odb
+	LEVEL=smap_tile openroad -exit -no_init tests/vt/vt_share.tcl
+	LEVEL=smap openroad -exit -no_init tests/vt/vt_share.tcl

@@ -58,12 +58,13 @@ proc leaf_drivers {net_name} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[string match BUF* $master_name] && [string match clkbuf* [$inst getName]]} {
+      if {[string match BUF* $master_name]} {
         lappend queue [[$inst findITerm Y] getNet]
       } elseif {[string match SDF* $master_name] || [string match DFF* $master_name]} {
         set leaf 1
@@ -86,11 +87,9 @@ proc distance {net iterm} {
   if {$driver eq ""} {
     return 0
   }
-  set a [$driver getBBox]
-  set b [[$iterm getInst] getBBox]
-  set x [lindex [$iterm getAvgXY] 1]
-  set y [lindex [$iterm getAvgXY] 2]
-  expr {abs(([$a xMin] + [$a xMax]) / 2 - $x) + abs(([$a yMin] + [$a yMax]) / 2 - $y)}
+  set box [$driver getBBox]
+  lassign [$iterm getAvgXY] found x y
+  expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
 foreach pair $detached {

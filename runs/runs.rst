@@ -41,3 +41,25 @@ at the fast corner. A dash means the stage had not been reached.
      - -
      - 37,240 (57%)
      - `001-placement <001-placement.rst>`_
+   * - 002
+     - this commit
+     - ``smap_tile``
+     - GDS and sign-off
+     - +1.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 1,728 (61%)
+     - `002-tile-routed <002-tile-routed.rst>`_
+   * - 003
+     - this commit
+     - ``smap``
+     - clock tree (stopped)
+     - -951.7
+     - -906,095
+     - -
+     - -
+     - -
+     - -
+     - `003-top-clock-tree <003-top-clock-tree.rst>`_

@@ -10,28 +10,40 @@ row along the south edge of the top (`smap`).
 
 ![Placed top level](runs/images/smap_placed.png)
 
-The design is **not signed off**. Both levels are placed; the clock trees,
-routing and the full sign-off run are the next work.
+The design is **not signed off**. The tile is routed, and every sign-off
+check has passed on its layout, but not in one run, and its control mutants
+stand open (13 of 20 caught, bar 14; the survivors change no port). The top
+is placed; its clock tree run failed on the SRAM clock pins (run 003), so it
+has no routing, GDS or sign-off run yet.
 
 ## Targets and results
 
-Figures come from commit 2b3ee46 and name their run (records in `runs/`).
+Each figure names its run; the records are in `runs/`, the table in
+`runs/runs.rst`. Runs 001 used commit 2b3ee46, runs 002 and 003 commit
+COMMIT_ID.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 0.941 ns, slack >= 0 | placed, ideal clock: tile +31.3 ps, top +18.1 ps | 001 |
-| Hold at FF | slack >= 0 | not measured yet | |
-| Credit loop | one cycle at both corners | one cycle at SS after placement (+18.1 ps), FF not measured | 001 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile routed +1.0 ps; top placed (ideal clock) +18.1 ps | 002, 001 |
+| Hold at FF | slack >= 0 | tile routed +8.7 ps; top not measured | 002 |
+| Credit loop | one cycle at both corners | one cycle at SS after placement (+18.1 ps); FF and routed not measured | 001 |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles | `make latency` |
-| Tile utilization | 58% | 59.0% placed | 001 |
+| Tile utilization | 58% | 59.0% placed, 61.3% routed | 001, 002 |
 | Outline | 6:1 | 635.040 x 105.840 um (6.000) | 001 |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 001 |
-| SLVT share | at most 35% at each level | tile 0.0%, top 0.1% | 001 |
-| Static IR drop | 1% tile, 2% top | not measured yet | |
-| Routing layers | tile M1-M5, top M1-M7 | set in the flow; not routed yet | |
+| SLVT share | at most 35% at each level | tile 0.10% routed, top 0.1% placed | 002, 001 |
+| Static IR drop | 1% tile, 2% top | tile 0.13%; top not measured | 002 |
+| Routing layers | tile M1-M5, top M1-M7 | tile routed within M5 (sign-off `routing`); top not routed | 002 |
+| Tile DRC and LVS | clean | clean | 002 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 36,865 at synthesis | 001 |
+| Mutants | 26 of 30, 14 of 20 control | top 30/30 and 19/20; tile 29/30 and 13/20 (open) | bench runs in CI |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+
+Open items stand in `signoff/pending`. Sign-off of the top has not been run,
+so its misses are not known and not listed there; they are the next work,
+with the SRAM clock pins of the top's tree first.
 
 ## Layout of the repository
 
@@ -53,7 +65,10 @@ Figures come from commit 2b3ee46 and name their run (records in `runs/`).
 The project needs the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. All are on the `chip`
-machine image. `make place` builds both levels through detailed placement.
+machine image. `make place` builds both levels through detailed placement,
+`make tile-gds` the routed tile, and `make signoff` every level to GDS
+followed by both sign-off runs. The project's own checks are `make latency`,
+`make fourstate`, `make gate`, `make check-floorplan` and `make vt-share`.
 
 ## Test
 
@@ -62,5 +77,7 @@ CI runs `.ci/run`, which calls the test command:
     make ci
 
 It runs the bench and mutants at both levels through `signoff`, the latency
-test, the flow through placement of both levels with its placement gate, the
-floorplan check, and `signoff run --early` on both placed levels.
+test, the tile's flow through placement with its placement gate and
+floorplan check, the top's synthesis, `signoff run --early` on the placed
+tile and on the top's netlist, and the four-state simulation. The top is
+placed against the routed tile's views, so CI does not place it.
