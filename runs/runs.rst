@@ -42,7 +42,7 @@ at the fast corner. A dash means the stage had not been reached.
      - 37,240 (57%)
      - `001-placement <001-placement.rst>`_
    * - 002
-     - this commit
+     - 82849e9
      - ``smap_tile``
      - GDS and sign-off
      - +1.0
@@ -53,7 +53,7 @@ at the fast corner. A dash means the stage had not been reached.
      - 1,728 (61%)
      - `002-tile-routed <002-tile-routed.rst>`_
    * - 003
-     - this commit
+     - 82849e9
      - ``smap``
      - clock tree (stopped)
      - -951.7

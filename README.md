@@ -20,7 +20,7 @@ has no routing, GDS or sign-off run yet.
 
 Each figure names its run; the records are in `runs/`, the table in
 `runs/runs.rst`. Runs 001 used commit 2b3ee46, runs 002 and 003 commit
-COMMIT_ID.
+82849e9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
