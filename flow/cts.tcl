@@ -92,17 +92,23 @@ proc distance {net iterm} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
+# A leaf buffer is sized for its registers, so each leaf takes at most a few memory clock pins
+# and the rest go to the next nearest leaf.
+set memory_pins_on {}
 foreach pair $detached {
   lassign $pair iterm net_name
   set best [$block findNet $net_name]
   set best_distance 1e30
   foreach leaf [leaf_drivers $net_name] {
+    set taken [expr {[dict exists $memory_pins_on [$leaf getName]] ? [dict get $memory_pins_on [$leaf getName]] : 0}]
+    if {$taken >= $memory_pins_per_leaf} continue
     set d [distance $leaf $iterm]
     if {$d < $best_distance} {
       set best $leaf
       set best_distance $d
     }
   }
+  dict incr memory_pins_on [$best getName]
   $iterm connect $best
   puts "memory clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }

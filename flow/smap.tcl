@@ -48,6 +48,7 @@ set max_layer M7
 # with the insertion delay of its Liberty view.
 set gate_move_sinks 50
 set macro_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram7_64x256 {clk}}
+set memory_pins_per_leaf 2
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 30

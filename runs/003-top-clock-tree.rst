@@ -36,8 +36,30 @@ The pins now land on leaf nets, but several on the same few::
 
 A leaf buffer sized for its registers cannot drive fourteen SRAM clock pins
 across the macro row, so those pins see 1.7 ns of latency. The run was
-stopped in its first repair pass. The fix is to give the SRAM clock pins
-leaf buffers of their own, placed at the pin channels and balanced to the
-register leaves, rather than sharing register leaves. That is the next run.
+stopped in its first repair pass.
 
-Not reached at the top: routing, GDS, views and sign-off.
+Third attempt
+-------------
+
+Each leaf now takes at most two memory clock pins (``memory_pins_per_leaf``),
+so the 34 pins spread over 17 leaves. The latency at the SRAMs fell but is
+still far from the registers'::
+
+   428.7         network latency u_ptable.u_ram/clk
+          1343.7 network latency u_bitbuf.g_column[9].u_column.u_macro/rclk
+   ---------------
+    428.7  1343.7 latency
+           915.0 skew
+
+   WNS -233.4 ps, TNS -3,288 ps, 3,026 failing endpoints (first repair pass),
+   worst at rotate_bits[873]_reg/D
+
+Spreading the pins treats the symptom. The register leaves nearest the
+memories are driven from far away, and nothing in this scheme balances a
+memory's clock against the registers that it talks to. The next attempt is
+to give the memory clock pins leaf buffers of their own at the pin channels,
+built by the tree builder as a separately balanced group, and to judge it at
+this stage before routing. The run was stopped in its first repair pass.
+
+Not reached at the top: routing, GDS, views and sign-off. The runs took
+about six minutes each to this point at four to six threads.

@@ -56,8 +56,8 @@ at the fast corner. A dash means the stage had not been reached.
      - 82849e9
      - ``smap``
      - clock tree (stopped)
-     - -951.7
-     - -906,095
+     - -233.4
+     - -3,288
      - -
      - -
      - -
