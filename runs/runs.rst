@@ -53,7 +53,7 @@ at the fast corner. A dash means the stage had not been reached.
      - 1,728 (61%)
      - `002-tile-routed <002-tile-routed.rst>`_
    * - 003
-     - 82849e9
+     - e9db01e
      - ``smap``
      - clock tree (stopped)
      - -233.4

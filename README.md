@@ -13,14 +13,15 @@ row along the south edge of the top (`smap`).
 The design is **not signed off**. The tile is routed, and every sign-off
 check has passed on its layout, but not in one run, and its control mutants
 stand open (13 of 20 caught, bar 14; the survivors change no port). The top
-is placed; its clock tree run failed on the SRAM clock pins (run 003), so it
-has no routing, GDS or sign-off run yet.
+is placed; its clock tree runs failed on the SRAM clock pins (run 003: 1.3 ns
+of latency at the SRAMs against 0.43 ns at the registers, WNS -233 ps after
+the tree), so it has no routing, GDS or sign-off run yet.
 
 ## Targets and results
 
 Each figure names its run; the records are in `runs/`, the table in
-`runs/runs.rst`. Runs 001 used commit 2b3ee46, runs 002 and 003 commit
-82849e9.
+`runs/runs.rst`. Run 001 used commit 2b3ee46, run 002 commit 82849e9 and
+the last attempt of run 003 commit e9db01e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
