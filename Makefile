@@ -101,7 +101,12 @@ build/$(2)/cts.stamp: build/$(2)/placed.odb flow/cts.tcl $(7) $(FLOW_STAGE) flow
 build/$(2)/cts.odb: build/$(2)/cts.stamp
 	$$(call openroad_stage,$(2),cts,cts)
 
-build/$(2)/routed.stamp: build/$(2)/cts.odb flow/route.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+build/$(2)/grouted.stamp: build/$(2)/cts.odb flow/groute.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+	$$(stamp)
+build/$(2)/grouted.odb: build/$(2)/grouted.stamp
+	$$(call openroad_stage,$(2),groute,grouted)
+
+build/$(2)/routed.stamp: build/$(2)/grouted.odb flow/route.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
 	$$(stamp)
 build/$(2)/routed.odb: build/$(2)/routed.stamp
 	$$(call openroad_stage,$(2),route,routed)
@@ -120,8 +125,9 @@ build/$(2)/final.gds: build/$(2)/final.def flow/gds.py $(5)
 	  > build/$(2)/logs/gds.log 2>&1 || (tail -20 build/$(2)/logs/gds.log; exit 1)
 	@tail -1 build/$(2)/logs/gds.log
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-gds
 $(1)-cts: build/$(2)/cts.odb
+$(1)-groute: build/$(2)/grouted.odb
 $(1)-route: build/$(2)/routed.odb
 $(1)-final: build/$(2)/final.odb
 $(1)-gds: build/$(2)/final.gds

@@ -1,9 +1,9 @@
 # The route stage's overflow gate on router reports of known content, with the router stubbed.
 # Run with tclsh from the project's root. It prints PASS or FAIL for each case and exits 1 on
 # any FAIL.
-set source [read [open flow/route.tcl]]
+set source [read [open flow/groute.tcl]]
 if {![regexp {proc route_globally .*?\n\}\n} $source body]} {
-  puts "FAIL route_globally not found in flow/route.tcl"
+  puts "FAIL route_globally not found in flow/groute.tcl"
   exit 1
 }
 eval $body
