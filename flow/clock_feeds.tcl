@@ -4,6 +4,8 @@
 # talk to. Their clock pins are taken off before the tree is built. Each block then gets a clock
 # buffer of its own beside its clock pins, fed from the register tree at the point whose arrival,
 # with the buffer and the block's own insertion delay added, best matches the registers' mean.
+# With tile_clock_tree set, the tiles instead get a binary buffer tree of their own, described
+# below.
 
 # Feed buffers, and the distance within which a feed point costs only its wire
 set clock_feed_master BUFx8_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
@@ -14,6 +16,14 @@ set clock_delay_master BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 set clock_delay_step 16.0
 set clock_delay_index 0
 set tile_roots {}
+# Tiles on a tree of their own: a binary tree of buffers along the tiles' clock pins, hung on the
+# input of the main tree's first buffer through a chain of small buffers. The tree builder then
+# never sees the tiles, whose subtree it had balanced everything else to, and the chain's length
+# sets the tiles' registers, by their views' insertion delay, to the top registers' mean.
+if {![info exists tile_clock_tree]} {
+  set tile_clock_tree 0
+}
+set tile_tree_master BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 
 # The clock gates stand on the macro tree. Small local clusters keep their arrivals close before
 # the feeds are settled.
@@ -39,6 +49,9 @@ proc clock_root_net {clock_name} {
   [[$::block findBTerm [get_full_name $source]] getNet] getName
 }
 
+set tile_tree_pins {}
+set clock_branch_chains {}
+set tile_trees {}
 proc detach_block_clocks {} {
   set roots [clock_root_nets]
   set detached {}
@@ -46,6 +59,15 @@ proc detach_block_clocks {} {
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set tile [expr {[lsearch -exact $::level_blocks [[$inst getMaster] getName]] >= 0}]
+    if {$tile && $::tile_clock_tree} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch -exact $roots [$net getName]] < 0} continue
+        dict lappend ::tile_tree_pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [lsearch -exact $roots [$net getName]] < 0} continue
@@ -312,6 +334,7 @@ proc settle_feeds {feeds candidates reference} {
       [[dict get $feed feed] getName] [dict get $feed distance] [dict get $feed arrival] \
       [expr {$target - [dict get $feed insertion]}]]
   }
+  return $feeds
 }
 
 # Tree buffers left without a load
@@ -415,18 +438,25 @@ proc set_branch_delay {branch count} {
 # early gets a chain of small buffers ahead of it, so that its registers' mean meets a common
 # target near the latest branches. A chain loads its parent net as the gate did, so the other
 # branches do not move.
-proc balance_clock_branches {reference} {
+proc balance_clock_branches {reference {target ""}} {
   set branches [clock_branches $reference]
-  set arrivals {}
-  dict for {name branch} $branches {
-    lappend arrivals {*}[lmap pin [dict get $branch sinks] {get_property $pin arrival_max_rise}]
+  if {$target eq ""} {
+    set arrivals {}
+    dict for {name branch} $branches {
+      lappend arrivals {*}[lmap pin [dict get $branch sinks] {get_property $pin arrival_max_rise}]
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
   }
-  set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+  set ::clock_branch_target $target
   dict for {name branch} $branches {
     dict set branches $name step $::clock_delay_step
     dict set branches $name count 0
     dict set branches $name mean [mean_arrival [dict get $branch sinks]]
+    if {[dict exists $::clock_branch_chains $name]} {
+      dict set branches $name chain [dict get $::clock_branch_chains $name]
+      dict set branches $name count [llength [dict get $::clock_branch_chains $name]]
+    }
   }
   for {set round 0} {$round < 4} {incr round} {
     set changed 0
@@ -461,8 +491,96 @@ proc balance_clock_branches {reference} {
     if {$changed == 0} break
   }
   dict for {name branch} $branches {
+    if {[dict exists $branch chain]} {
+      dict set ::clock_branch_chains $name [dict get $branch chain]
+    }
+  }
+  dict for {name branch} $branches {
     puts [format "clock branch %s: %d sinks at %.1f ps, %d delay buffers" $name \
       [llength [dict get $branch sinks]] [dict get $branch mean] [dict get $branch count]]
+  }
+}
+
+# One node of the tiles' tree: a buffer above the middle of its pins, driving two pins or two
+# nodes
+proc tile_tree_node {pins name y} {
+  set xs [lmap pin $pins {lindex $pin 2}]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::tile_tree_master] $name]
+  $buffer setLocation [expr {int([mean $xs])}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [output_iterm $buffer] connect $net
+  if {[llength $pins] <= 2} {
+    foreach pin $pins {
+      [[$::block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $net
+    }
+  } else {
+    set half [expr {[llength $pins] / 2}]
+    foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] suffix {0 1} {
+      set child [tile_tree_node $part ${name}_$suffix $y]
+      [$child findITerm A] connect $net
+    }
+  }
+  return $buffer
+}
+
+proc build_tile_tree {root_name reference} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set pins {}
+  set ys {}
+  foreach pair [dict get $::tile_tree_pins $root_name] {
+    lassign $pair inst_name pin_name
+    lassign [[[$::block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+    lappend pins [list $inst_name $pin_name $x]
+    lappend ys $y
+  }
+  set pins [lsort -integer -index 2 $pins]
+  set y [expr {int([tcl::mathfunc::max {*}$ys]) + 2 * $dbu}]
+  set root [tile_tree_node $pins clktile_$root_name $y]
+  set head [$::block findInst clkbuf_0_$root_name]
+  if {$head eq "NULL"} {
+    error "no first tree buffer clkbuf_0_$root_name to hang the tiles' tree on"
+  }
+  [$root findITerm A] connect [[$head findITerm A] getNet]
+  detailed_placement
+  estimate_parasitics -placement
+  set tiles [lmap pair [dict get $::tile_tree_pins $root_name] {sta::find_pin [join $pair /]}]
+  set insertion [block_insertion [[[$::block findInst [lindex $pins 0 0]] getMaster] getName] [lindex $pins 0 1]]
+  dict set ::tile_trees $root_name [dict create inst $root input A count 0 step $::clock_delay_step \
+    tiles $tiles insertion $insertion]
+  tune_tile_tree $root_name $reference
+}
+
+# The chain ahead of the tiles' tree, lengthened or shortened until the tiles' registers, by the
+# insertion delay of their view, meet the top registers' mean
+proc tune_tile_tree {root_name reference} {
+  set branch [dict get $::tile_trees $root_name]
+  set tiles [dict get $branch tiles]
+  set insertion [dict get $branch insertion]
+  for {set round 0} {$round < 6} {incr round} {
+    set target [mean_arrival $reference]
+    set mean [expr {[mean_arrival $tiles] + $insertion}]
+    set missing [expr {$target - $mean}]
+    puts [format "tile clock tree: round %d, %d delay buffers, tile registers at %.1f ps by the view, top registers at %.1f ps" \
+      $round [dict get $branch count] $mean $target]
+    if {abs($missing) <= $::clock_feed_tolerance} break
+    set count [expr {max(0, [dict get $branch count] + int(round($missing / [dict get $branch step])))}]
+    if {$count == [dict get $branch count]} break
+    set last_count [dict get $branch count]
+    set branch [set_branch_delay $branch $count]
+    dict set branch count $count
+    detailed_placement
+    estimate_parasitics -placement
+    set now [expr {[mean_arrival $tiles] + $insertion}]
+    set step [expr {($now - $mean) / ($count - $last_count)}]
+    if {$step > 2.0} {
+      dict set branch step $step
+    }
+  }
+  dict set ::tile_trees $root_name $branch
+  foreach pin $tiles {
+    puts [format "tile clock tree: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
 }
 
@@ -612,7 +730,18 @@ proc feed_block_clocks {detached} {
     dict set feeds $name [dict create inst $inst input $input sinks $sinks root $root_name \
       insertion $insertion offset [expr {[mean_arrival $sinks] - $feed_arrival - 0.3 * $distance}]]
   }
-  settle_feeds $feeds $candidates $reference
+  set feeds [settle_feeds $feeds $candidates $reference]
+  foreach root_name [dict keys $::tile_tree_pins] {
+    build_tile_tree $root_name $reference
+  }
+
+  # The feeds load nets above the clock gates and move their branches, so the branches are
+  # balanced once more to the first target, and the feeds and the tiles' chain follow.
+  balance_clock_branches $reference $::clock_branch_target
+  set feeds [settle_feeds $feeds $candidates $reference]
+  foreach root_name [dict keys $::tile_trees] {
+    tune_tile_tree $root_name $reference
+  }
   remove_idle_clock_buffers
   estimate_parasitics -placement
   report_clock_groups

@@ -52,6 +52,10 @@ set max_layer M7
 # pin and balances the registers, the gates and each tile's clock pin from there. A tile counts
 # with the insertion delay of its Liberty view.
 set gate_move_sinks 50
+# The tiles have a buffer tree of their own along their clock pins (flow/clock_feeds.tcl). On the
+# tree builder's macro tree, their subtree and 180 ps of insertion set every other branch's
+# latency, about 850 ps, and the 5% derate on that cost the credit loop its cycle.
+set tile_clock_tree 1
 set macro_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram7_64x256 {clk}}
 set memory_pins_per_leaf 2
 set clock_buffer_sizes {4 8 12}
