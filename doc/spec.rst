@@ -124,7 +124,12 @@ with ``-ignore_clock_latency`` and a ``set_false_path -hold``.
 The ``clk`` tree starts at the west pin, runs as a trunk to the centre and
 then as a balanced tree along the length to the top's register groups, the
 macro clock pins and one clock pin in the middle of each tile's north edge.
-The tile's insertion delay is balanced into the top's tree.
+The tile's insertion delay is balanced into the top's tree. The tiles' pins
+hang on a binary buffer tree of their own that branches off at the end of the
+trunk, behind a chain of small buffers whose length puts the tiles' registers
+at the mean arrival of the top's registers; each memory's clock pins get a
+buffer of their own, fed from the register tree at the point that matches
+that mean.
 
 Resets
 ------
