@@ -247,8 +247,13 @@ the arithmetic. The point table's own paths were found to close with margin
      - high
      - As F1, with the loop's registers kept compact. The launch and
        capture clocks on the worst path differ by 111 ps, of which 11 ps
-       comes back as common-path credit.
-     - Run 005 and the credit-loop excerpts of the flat timing run.
+       comes back as common-path credit. Run 006 traced the 850 ps
+       insertion behind that to the tiles' place on the tree builder's
+       macro tree and gave the tiles a tree of their own: the loop then
+       closes at the tree stage (+4.5 ps, estimated). Open until the
+       routed and extracted figures show it.
+     - Runs 005 and 006, and the credit-loop excerpts of the flat timing
+       run.
    * - F5
      - The congestion script read the SDC before setting the clock-tree
        flag, so its timing used ideal port budgets (+12.5 ps against

@@ -96,3 +96,14 @@ at the fast corner. A dash means the stage had not been reached.
      - -
      - 38,245 (58%)
      - `005-top-floorplan-route <005-top-floorplan-route.rst>`_
+   * - 006
+     - c748e78
+     - ``smap``
+     - own tile clock tree; global route; detailed route in its 14th pass
+     - -32.5 (tree), -195.7 (global routes)
+     - -66 (tree), -29,513 (global routes)
+     - -5.6 (tree), -46.9 (global routes)
+     - 1 track after 30 rounds
+     - 157 after 13 passes
+     - 37,968 (58%)
+     - `006-top-routed <006-top-routed.rst>`_

@@ -8,16 +8,18 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top level after its clock tree, run 005](runs/images/smap_cts_005.png)
+![Top level after its clock tree, run 006](runs/images/smap_cts_006.png)
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run ends `SIGNOFF OPEN`: every check passes in one run except the control
-mutants (13 of 20 caught, bar 14; the survivors change no port). The top has
-its floorplan for routing and its clock tree, and its global route comes out
-with 7 tracks over; its detailed routing was stopped in its second pass
-(44,984 violations after the first, 27,167 at 60% of the second), so it has no
-routed database, GDS or sign-off run yet, and its misses at sign-off are not
-known.
+mutants (13 of 20 caught, bar 14; the survivors change no port). The top now
+has a clock tree of its own for the tiles (run 006), which brought its
+insertion from about 850 to 613 ps and closed the credit loop at the tree
+stage. Its global route leaves 1 track over, and its detailed routing came
+down from 42,628 violations after the first pass to 157 after the 13th, in
+3 hours 10 minutes at 8 threads, and was still running when these figures
+were taken. So the top has no finished route, GDS or sign-off run yet, and
+its misses at sign-off are not known.
 
 The RTL is frozen at commit 2b3ee46: nothing under `rtl/` has changed since,
 and a change now needs a reason from a report, a review or a failing test,
@@ -30,25 +32,28 @@ rounded up to the 2.16 um row step, is 105.840 um.
 
 Each figure names its run; the records are in `runs/`, the table in
 `runs/runs.rst`. Run 001 used commit 2b3ee46, run 002 commit 82849e9, run 003
-commit e9db01e, run 004 commit 514650d, and run 005 the commits that its record
+commit e9db01e, run 004 commit 514650d, run 005 the commits that its record
 names (the tile's sign-off run at 514650d, whose rebuilds at cedd5e0 and
-b43e1d3 gave the same views byte for byte, and the top's tree at b43e1d3). Figures marked
-"estimated" come from placement parasitics, not extraction.
+b43e1d3 gave the same views byte for byte), and run 006 commit c748e78 for the
+top's tree, global and detailed route (the tile rebuilt at c752e3d and
+944cfea with the same databases). Figures marked "estimated" come from
+placement parasitics, "global routes" from the global router's, not
+extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top after its tree -21.3 ps (estimated) | 005 |
-| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top after its tree -38.9 ps (estimated) | 005 |
-| Credit loop | one cycle at both corners | missed at the top after its tree: setup -21.3 ps (`row_freed_reg`, from `active_rate[0]`), hold -38.9 ps (`active_init` to `credit`), estimated | 005 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -32.5 ps after its tree (estimated), -195.7 ps on global routes | 005, 006 |
+| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top -5.6 ps after its tree (estimated), -46.9 ps on global routes | 005, 006 |
+| Credit loop | one cycle at both corners | closes at the top after its tree: +4.5 ps setup (`pending_valid_reg` to `u_credit_loop.row[4]_reg`, estimated); routed figures not yet read | 006 |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles | `make latency`, 005 |
 | Tile utilization | 58% | 59.0% placed, 61.3% routed | `tests/floorplan`, 002 |
 | Outline | 6:1 | 635.040 x 105.840 um (6.000), fixed | 001, 005 |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 001 |
-| SLVT share | at most 35% at each level | tile 0.10% routed; top 0.9% after its tree | 005 |
+| SLVT share | at most 35% at each level | tile 0.10% routed; top 0.6% after its tree | 005, 006 |
 | Static IR drop | 1% tile, 2% top | tile 0.13%; top not measured | 002 |
-| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top not yet routed | 005 |
+| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top routed on M2 to M7 by the flow's setting, not yet judged | 005, 006 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 005 |
 | Top DRC, LVS, antenna, electrical, crossings | clean | not run | - |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 36,865 at synthesis | 005, 001 |
@@ -61,29 +66,33 @@ b43e1d3 gave the same views byte for byte, and the top's tree at b43e1d3). Figur
 Sign-off's open items stand in `signoff/pending`. The rest, in the order of
 the work:
 
-* The top's detailed routing (stopped in its second pass, run 005), ECO stage,
-  GDS and sign-off run, then the flat timing and the top's scan shift
-  simulation (`make flat`, `make scan-shift`). If the router does not converge,
-  the route reserve (0.10 at the top) and the M2 crowding are the first
-  causes to read.
-* The credit loop misses one cycle at the top after the tree. The review of the
-  floorplan (`doc/design_review.rst`, F1 to F4) traces it to the register
-  port's ties to the point table, which pull the loop and the column controls
-  to the west end of the row. Holding them in the open middle failed three
-  times in the placement tools (run 005); fixed locations are the next try.
-* Setup and hold repair on the top's global routes did not finish a pass in
-  12 to 16 minutes each, so the top leaves both to its ECO stage. The worst
-  setup endpoints are the synchronous reset's fan-out across the die (-251 ps
-  on global routes), and the worst hold endpoints the columns' write
-  addresses (-138 ps, review finding F3).
-* The top's clock insertion is about 850 ps at SS, so the 5% derate costs
-  about 80 ps on paths between distant branches. The memory feeds settle to
-  within 54 to 82 ps only on the longer row.
+* The end of the top's detailed routing (157 violations after 13 passes,
+  run 006), then its ECO stage, GDS and sign-off run, the flat timing and the
+  top's scan shift simulation (`make top-gds`, `signoff run
+  signoff/smap.toml`, `make flat`, `make scan-shift`).
+* The synchronous reset's fan-out is the top's worst setup path: on global
+  routes the long nets into the feeder slices' row registers reach 809 ps of
+  slew (limit 320 ps) and -195.7 ps, and after the ECO stage's repairs on
+  those routes (probe r11, run 006) the reset pins of tiles 6 and 7 are left
+  at -52 ps, since the tile's view asks for the reset 304 ps ahead of its
+  clock pin and the synchronizer sits at x = 86 um. A copy of the reset's
+  last register for each tile, or the synchronizer placed in the middle of
+  the row, are the candidate fixes; the first is an RTL change and needs this
+  report as its reason.
+* The review of the floorplan (`doc/design_review.rst`, F1 to F3, F6): the
+  register port's ties to the point table pull the loop and the column
+  controls to the west end, and the write row spans 421 um (hold against
+  setup at the columns). Holding them in the open middle failed three times
+  in the placement tools (run 005); fixed locations are the next try.
+* Detailed routing of the top is slow to converge (run 006): 42,628
+  violations after the first pass, mostly on M2, and passes of 10 to 13
+  minutes that remove 5 to 20% each once below 300. The route reserve (0.10
+  at the top, 0.25 in the tile) and the M2 crowding are the first causes to
+  read.
 * The tile's control mutants (13 of 20, bar 14), in `signoff/pending`.
 * `make signoff` has not yet been run in one go from a clean checkout. In
-  run 005 the build folder started empty and every stage ran through make,
-  except the top's third and fourth route starts, run by hand with make's
-  command.
+  run 006 every top stage ran through make in the build folder; probes ran in
+  folders of their own and are not in the flow.
 
 ## Layout of the repository
 
