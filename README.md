@@ -72,10 +72,11 @@ the work:
   signoff/smap.toml`, `make flat`, `make scan-shift`).
 * The synchronous reset's fan-out is the top's worst setup path: on global
   routes the long nets into the feeder slices' row registers reach 809 ps of
-  slew (limit 320 ps) and -195.7 ps, and after the ECO stage's repairs on
-  those routes (probe r11, run 006) the reset pins of tiles 6 and 7 are left
-  at -52 ps, since the tile's view asks for the reset 304 ps ahead of its
-  clock pin and the synchronizer sits at x = 86 um. A copy of the reset's
+  slew (limit 320 ps) and -195.7 ps. The ECO stage's setup repair on those
+  routes (probe r11, run 006) left the worst at `g_tile[7].u_tile/reset`,
+  -52.4 ps, since the tile's view asks for the reset 304 ps ahead of its
+  clock pin and the synchronizer sits at x = 86 um; after both rounds of
+  setup and hold repair the worst was -71.2 ps (its endpoint not read). A copy of the reset's
   last register for each tile, or the synchronizer placed in the middle of
   the row, are the candidate fixes; the first is an RTL change and needs this
   report as its reason.
