@@ -506,9 +506,12 @@ proc balance_clock_branches {reference {target ""}} {
 # Run 007's routed tree took 141.5 ps in the wire of its root net alone (99 fF over about 160 um
 # each way, at FF), where the tree stage had estimated the wire on M5. So a branch longer than
 # tile_tree_span gets repeaters at even steps, which makes the tree's delay mostly cell delay
-# that the estimate holds, and every net of the tree gets a rule of double width and spacing
+# that the estimate holds, and every net of the tree gets a rule of double spacing
 # (tile_tree_ndr). The tiles stand at equal steps, so each level's branches are equally long and
 # get the same number of repeaters.
+# The rule keeps the minimum width. Run 008's double width broke the deck's W.3 rules on M4 to M7
+# (no width an even multiple of the minimum) and its rule that M5 may not bend, in 49 markers
+# along the tree, and the repeaters already keep the branches short.
 set tile_tree_span 60.0
 set tile_tree_ndr clktile_ndr
 set tile_tree_nets {}
@@ -571,7 +574,7 @@ proc build_tile_tree {root_name reference} {
   set y [expr {int([tcl::mathfunc::max {*}$ys]) + 2 * $dbu}]
   set root [tile_tree_node $pins clktile_$root_name $y]
   if {[$::block findNonDefaultRule $::tile_tree_ndr] eq "NULL"} {
-    create_ndr -name $::tile_tree_ndr -width {M4:M7 *2} -spacing {M4:M7 *2}
+    create_ndr -name $::tile_tree_ndr -spacing {M4:M7 *2}
   }
   foreach name $::tile_tree_nets {
     assign_ndr -ndr $::tile_tree_ndr -net $name

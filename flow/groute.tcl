@@ -38,7 +38,12 @@ proc route_globally {report} {
   }
 }
 
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+# Clock nets start at clock_min_layer (default M4); a level may raise it to the layer that the
+# clock wire estimate uses (flow/common.tcl).
+if {![info exists clock_min_layer]} {
+  set clock_min_layer M4
+}
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
 file mkdir $out/reports
 route_globally $out/reports/congestion.rpt

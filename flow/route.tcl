@@ -3,7 +3,12 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage_corners grouted
 set block [ord::get_db_block]
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+# Clock nets start at clock_min_layer (default M4); a level may raise it to the layer that the
+# clock wire estimate uses (flow/common.tcl).
+if {![info exists clock_min_layer]} {
+  set clock_min_layer M4
+}
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 file mkdir $out/reports
 
 # Antennas
