@@ -9,8 +9,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 43.2 -offset 4.0
+# M8 and M9 carry no signals, so they are twice as dense as the first grid, which dropped 3.3% at
+# the memories (run 008). In a trial on the placed top, halving both pitches took the drop from
+# 3.0% to 1.8%.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -20,10 +23,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Memories: their M4 supply pins meet the M5 straps above them
+# Memories: their M4 supply pins meet M5 straps of their own
+# A buffer macro is 8.4 um wide, so the top's M5 pitch left one strap of each net over it, and
+# that strap carried the whole macro's current. Straps at half the pitch give three of each, and
+# took the trial's drop from 1.8% to 1.3%.
 define_pdn_grid -name memories -macro -cells $level_macros -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Tiles: their M5 supply straps meet the M6 straps above them
 define_pdn_grid -name tiles -macro -cells smap_tile -voltage_domains CORE \
