@@ -187,7 +187,7 @@ signoff: gds
 
 # The project's own checks of what sign-off does not measure
 .PHONY: own-checks
-own-checks: latency fourstate check-floorplan vt-share scan-shift flat
+own-checks: latency fourstate check-floorplan vt-share scan-shift flat mutant-proofs
 
 # Floorplan and scan targets on the placed levels
 .PHONY: check-floorplan tile-check-floorplan top-check-floorplan
@@ -223,6 +223,13 @@ bench:
 mutants:
 	signoff run signoff/smap_tile.toml --only mutants -j $(THREADS) --out build/signoff/smap_tile.mutants
 	signoff run signoff/smap.toml --only mutants -j $(THREADS) --out build/signoff/smap.mutants
+
+# Proofs that the tile's surviving control mutants change no tile output, and one caught mutant
+# that must give a counterexample
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/mutants/prove_survivors.sh
+	bash tests/mutants/prove_survivors.sh --expect-fail 93
 
 latency:
 	bash tests/latency/run.sh
