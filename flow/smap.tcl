@@ -75,13 +75,12 @@ set hold_margin 10
 set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # Routing
-# Clock wires are estimated on M5 through the tree stage (flow/common.tcl), but routed from M4 up
-# they may pass a memory on M4, around it, since its obstructions cover M1 to M4: in run 008 a leaf buffer in
-# a memory pin channel (clkbuf_leaf_5_clk) drove 49.9 fF and took 111.7 ps on the global routes,
-# against 60.4 ps estimated, and branches that cross the memory row arrived late (port skew, hold
-# at the input ports). Clock nets are routed from M5 up, over the memories, on the layers of the
-# estimate.
-set clock_min_layer M5
+# Clock nets start on M4. In run 008 clock branches across the memory row came out slower on the
+# global routes than the tree stage's M5 estimate (a leaf buffer in a memory pin channel took
+# 111.7 ps against 60.4 ps), but routed from M5 up, where every horizontal clock wire must take
+# M6 beside the rotation's nets, the global route of run 009 restarted its congestion rounds
+# three times in 50 minutes and dropped the rules of the tiles' clock tree, so it was stopped.
+set clock_min_layer M4
 # Usage is under a third of the resource, and the band's hot spots are where the rotation crosses
 # the middle, so the global router keeps a smaller reserve than in the tile.
 set route_adjustment 0.10
