@@ -119,7 +119,7 @@ Sign-off's open items stand in `signoff/pending` with run 008's figures
 | `macros/` | behavioural models of the two SRAM macros, with the LEF pin names |
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the self-checking top-level bench |
-| `tests/` | latency test, floorplan check, CI steps |
+| `tests/` | latency test, floorplan check, mutant proofs, CI steps |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations and the locked limits |
@@ -136,7 +136,8 @@ because OpenROAD fills its heat maps only with its GUI built up. `make place`
 builds both levels through detailed placement, `make tile-gds` the routed
 tile, and `make signoff` every level to GDS followed by both sign-off runs and
 the project's own checks (`make own-checks`: latency, four-state simulation,
-floorplan checks, SLVT share, scan shift simulation and flat timing).
+floorplan checks, SLVT share, scan shift simulation, flat timing and the
+proofs of the tile's surviving mutants).
 
 ## Test
 
@@ -145,7 +146,8 @@ CI runs `.ci/run`, which calls the test command:
     make ci
 
 It runs the bench, mutants and coverage at both levels through `signoff`, the
-latency test, the tile's flow through placement with its placement gate and
+latency test, the proofs of the tile's surviving mutants (`make
+mutant-proofs`), the tile's flow through placement with its placement gate and
 floorplan check, the top's synthesis, `signoff run --early` on the placed
 tile and on the top's netlist, the four-state simulation and the test of the
 route stage's overflow gate. The top is
