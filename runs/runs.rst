@@ -129,3 +129,14 @@ at the fast corner. A dash means the stage had not been reached.
      - 879 router violations; 168 deck markers in 141 of 704 windows
      - 7,162 (top cells, sign-off)
      - `008-top-clean-checkout <008-top-clean-checkout.rst>`_
+   * - 009
+     - bca0793
+     - ``smap``
+     - memories' own M5 straps, M8 and M9 at half pitch, tiles' tree rule at minimum width; ``make signoff`` in a clone (ECO repairs left out)
+     - +20.6 (placed), +10.1 (tree), -47.7 (global routes), -116.6 (sign-off)
+     - 0 (placed), -449 (global routes), -3,949 (routed)
+     - -0.6 (tree), -60.8 (global routes), -70.2 (sign-off)
+     - 0 tracks after 30 rounds
+     - 311 router violations; 28 deck markers in 141 of 704 windows
+     - 7,162 (top cells, sign-off)
+     - `009-top-grid-clock-rules <009-top-grid-clock-rules.rst>`_

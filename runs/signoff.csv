@@ -9,15 +9,15 @@ smap,core_area_um2,65617
 smap,die_area_um2,67212.6
 smap,excepted_endpoints,328
 smap,exceptions,11
-smap,hold_slack_ns,-0.064721
+smap,hold_slack_ns,-0.070184
 smap,max_delays_ns,0.941
 smap,period_ns,0.941
-smap,power_mw,235.468
-smap,setup_slack_ns,-0.091082
+smap,power_mw,235.277
+smap,setup_slack_ns,-0.116643
 smap,sustained_fraction,1
 smap,synth_cells,38276
 smap,timed_endpoints,46989
-smap,wire_length_um,1.10646e+06
+smap,wire_length_um,1.09814e+06
 smap_tile,bench_cycles,3212
 smap_tile,bench_gbaud,76.5
 smap_tile,bench_peak_gbaud,76.5

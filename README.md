@@ -8,27 +8,27 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top level after detailed routing, run 008](runs/images/smap_routed_008.png)
+![Top level after detailed routing, run 008; run 009 placed the same cells](runs/images/smap_routed_008.png)
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run ends `SIGNOFF OPEN`: every check passes except the control mutants (13
-of 20 caught, bar 14; the survivors change no port). In run 008 `make
-signoff` ran in a fresh clone (commit 7ac884d) through both levels' GDS, both
-whole sign-off runs with `--record`, and the project's own checks. The top's
-run ends `SIGNOFF FAIL` with 20 checks passed (bench, coverage, mutants,
-equivalence, crossings and the rest), and open on slack, electrical, clocks,
-routing, DRC, LVS, IR and levels, each with its figure in `signoff/pending`.
-Its `goals` and `record` checks failed only on pending rows that nothing
-failed under any more; those rows are removed. Against run 007, the tiles'
-clock tree with repeaters, lower density at the ends of the open middle and
-Kogge-Stone adders in the credit loop took the top's sign-off setup from
--206.5 to -91.1 ps, hold from -115.0 to -64.7 ps and the router's leftover
-violations from 1,813 to 879, all without the ECO stage's repairs, which
-`make` still leaves out at the top. Tried apart from make on the same routed
-database, those repairs reached -18.3 ps setup and -19.2 ps hold (estimated
-before rerouting), and their bounded incremental global route finished, but
-two detailed-route passes do not reconnect them cleanly (18,310 violations
-after the first).
+of 20 caught, bar 14), a `tool:` row in `signoff/pending`. The seven
+survivors only make a stage reload the value that it holds, and the
+project's own proof (`make mutant-proofs`) shows that none of them changes
+the tile's outputs. In run 009 `make signoff` ran in a fresh clone (commit
+bca0793) through both levels' GDS, both whole sign-off runs with
+`--record`, and the project's own checks. The top's run ends `SIGNOFF OPEN`
+with 20 checks passed (bench, coverage, mutants, equivalence, crossings, the
+grid and the rest); slack, electrical, clocks, routing, DRC, LVS, IR (VSS
+only) and levels are open, each with its figure in `signoff/pending`.
+Against run 008, the grid's M8 and M9 at half pitch and the memories' own
+M5 straps took the VDD drop from 3.34% to 1.42% (it now passes), and the
+tiles' clock-tree rule at minimum width removed its 49 DRC width markers.
+The router's leftover violations fell from 879 to 311, DRC markers from 168
+to 28 and LVS shorts from 80 to 60. Setup (-116.6 ps) and hold (-70.2 ps)
+are still open, mostly on slews and hold misses that the ECO stage's
+repairs would mend, which `make` still leaves out at the top because their
+detailed route has not been seen to finish (run 008).
 
 The RTL was frozen at commit 2b3ee46. It has changed once since, at commit
 a80f6ea (a copy of the core's logic reset for each tile), with its reason
@@ -42,9 +42,10 @@ rounded up to the 2.16 um row step, is 105.840 um.
 ## Targets and results
 
 Each figure names its run; the records are in `runs/`, the table in
-`runs/runs.rst`. Run 008 (the top's figures below) is `make signoff` at
-commit 7ac884d in a fresh clone, whose tile stages were built there at
-175b9f3 with the same DEF and views. Run 001 used commit 2b3ee46, run 002 commit 82849e9, run 003
+`runs/runs.rst`. Run 009 (the top's figures below) is `make signoff` at
+commit bca0793 in a fresh clone, whose tile stages were built there at
+1bf7a51 with the same DEF and views. Run 008 was `make signoff` at commit
+7ac884d. Run 001 used commit 2b3ee46, run 002 commit 82849e9, run 003
 commit e9db01e, run 004 commit 514650d, run 005 the commits that its record
 names (the tile's sign-off run at 514650d, whose rebuilds at cedd5e0 and
 b43e1d3 gave the same views byte for byte), and run 006 commit c748e78 for the
@@ -57,29 +58,29 @@ extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -91.1 ps in its sign-off run, 115 endpoints (ECO repairs left out; apart from make they reached -18.3 ps, estimated on the routed parasitics) | 005, 008 |
-| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top -64.7 ps in its sign-off run, 986 endpoints, and in flat timing (the ECO repairs reached -19.2 ps apart from make) | 005, 008 |
-| Credit loop | one cycle at both corners | flat timing at SS: within the loop +33.1 ps, into the credit +18.8 ps, out of the pointer -58.6 ps, into the issue state -2.7 ps (run 007: -36.2 ps within the loop) | 008 (`make flat`) |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -116.6 ps in its sign-off run, 145 endpoints, the worst through a 440 ps slew (ECO repairs left out; in run 008, apart from make, they reached -18.3 ps, estimated on the routed parasitics) | 005, 009 |
+| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top -70.2 ps in its sign-off run, 603 endpoints, and in flat timing (in run 008 the ECO repairs reached -19.2 ps apart from make) | 005, 009 |
+| Credit loop | one cycle at both corners | flat timing at SS: within the loop +29.1 ps, into the credit +25.8 ps, into the issue state +37.9 ps, out of the pointer -116.6 ps (into the rotation); at FF (hold): within the loop +16.6 ps, into the credit -8.8 ps, into the pointer -10.8 ps, out of the pointer -61.5 ps | 009 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles | `make latency`, 005 |
 | Tile utilization | 58% | 59.0% placed, 61.3% routed | `tests/floorplan`, 002 |
 | Outline | 6:1 | 635.040 x 105.840 um (6.000), fixed | 001, 005 |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 001 |
-| SLVT share | at most 35% at each level | tile 0.10%; top 0.45% final | 008 |
-| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 3.34% (at buffer column 4), VSS 57.9% (shorts to VSS left by the route) | 002, 008 |
-| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top on M2 to M7, its `routing` check fails on the route's 879 unfinished violations | 005, 008 |
+| SLVT share | at most 35% at each level | tile 0.10%; top 0.45% final | 009 |
+| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42% (passes; 3.34% in run 008), VSS 56.9% (shorts to VSS left by the route) | 002, 009 |
+| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top on M2 to M7, its `routing` check fails on the route's 311 unfinished violations | 005, 009 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 005 |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC 168 markers in 12 rules (141 of 704 windows), LVS 80 shorts, antenna N/A (no rules in the kit), electrical 887 slew pins and one capacitance pin, crossings pass | 008 |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC 28 markers in 4 rules (141 of 704 windows), LVS 60 shorts, antenna N/A (no rules in the kit), electrical 795 slew pins and 2 capacitance pins at SS, crossings pass | 009 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 36,865 at synthesis | 005, 001 |
-| Mutants | 26 of 30, 14 of 20 control | top 30/30 and 19/20; tile 29/30 and 13/20 (open) | bench runs in CI |
+| Mutants | 26 of 30, 14 of 20 control | top 30/30 and 19/20; tile 29/30 and 13/20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`) | bench runs and proofs in CI |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage`, in CI |
-| Scan chains | 8 a tile, 9 at the top | tile: 8 chains, 1,293 flops; top: 9 chains through the tiles' chains, 18,613 flops, shifted through (`make scan-shift`) | 005, 008 |
+| Scan chains | 8 a tile, 9 at the top | tile: 8 chains, 1,293 flops; top: 9 chains through the tiles' chains, 18,613 flops, shifted through (`make scan-shift`) | 005, 009 |
 
 ## Open items
 
-Sign-off's open items stand in `signoff/pending` with run 008's figures
-(commit 7ac884d). The rest, in the order of the work:
+Sign-off's open items stand in `signoff/pending` with run 009's figures
+(commit bca0793). The rest, in the order of the work:
 
 * The ECO stage's repairs at the top. Apart from make, on run 008's routed
   database, they reached -18.3 ps setup and -19.2 ps hold with 1,039 hold
@@ -88,28 +89,31 @@ Sign-off's open items stand in `signoff/pending` with run 008's figures
   then left 18,310 violations after its first pass (the route stage had left
   879), and its second pass had not ended when the session stopped. The ECO
   route needs as many passes as the route stage, or fewer new cells, before
-  `eco_repairs` goes back to 1.
-* The tiles' clock tree rule of double width breaks the deck's width rules
-  (W.3 on M4 to M7: a width may not be an even multiple of the minimum), 49
-  of the 168 DRC markers. Triple width, or double spacing alone, is the fix.
-* The router's leftover violations (879): 449 at the east end of the open
-  middle and 205 at the west end, still where the crossing's nets meet the
-  memories' corners. They carry LVS (80 shorts), routing, most DRC and the
-  VSS drop.
+  `eco_repairs` goes back to 1. In run 009 the worst setup path and the
+  electrical misses are slews that `repair_design` alone would mend (144
+  buffers in run 008's trial).
+* The router's leftover violations (311): 139 at x 200 to 250 um, 40 at x
+  250 to 300 um and 130 at x 350 to 400 um, at both ends of the open middle
+  where the crossing's nets meet the memories' corners. They carry LVS (60
+  shorts), routing, all 28 DRC markers and the VSS drop.
 * Clock arrivals across the memory row: the tree stage underestimates clock
-  wires there (a leaf buffer in a memory pin channel drove 49.9 fF on the
-  global routes, against its estimate), so branches that cross the row
-  arrive late: port skew 97.3 ps against 47.05 ps, and the input-port hold
-  misses on the global routes.
-* VDD drop 3.34% at buffer column 4, over the 2% limit.
-* Flat timing at SS: -92.3 ps, and the credit loop out of its pointer
-  (-58.6 ps) and into the issue state (-2.7 ps); clock skew 251.9 ps.
+  wires there (in run 008 a leaf buffer in a memory pin channel took 111.7
+  ps on the global routes against 60.4 ps estimated), so branches that cross
+  the row arrive late (port skew 86.1 ps against 47.05 ps). Routing clock
+  nets from M5 up to match the estimate made the global route restart its
+  congestion rounds three times in 50 minutes (run 009), so the clock nets
+  stay on M4 and up; rebalancing on the global routes' parasitics is next.
+* Flat timing at SS: -116.6 ps, the credit loop out of its pointer into the
+  rotation (-116.6 ps), clock skew 206.7 ps; at FF, hold -70.2 ps and the
+  loop's hold into the credit (-8.8 ps) and the pointer (-10.8 ps).
 * The review of the floorplan (`doc/design_review.rst`, F1 to F3, F6): the
   register port's ties to the point table pull the loop and the column
   controls to the west end, and the write row spans 421 um (hold against
   setup at the columns). Holding them in the open middle failed three times
   in the placement tools (run 005); fixed locations are the next try.
-* The tile's control mutants (13 of 20, bar 14), in `signoff/pending`.
+* The tile's control mutants (13 of 20, bar 14): a `tool:` row in
+  `signoff/pending`, since the command's proof cuts out the lane instances;
+  `make mutant-proofs` stands in for it.
 
 ## Layout of the repository
 
