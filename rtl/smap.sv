@@ -33,6 +33,7 @@ module smap
 
   localparam int FINE_SPAN = (LANES_PER_TILE % 8 == 0) ? 0 : 56;
   localparam int FEED_BITS = FINE_SPAN + SUBFRAME_MAX_BITS;
+  localparam int SHIFT_COPIES = 8;
 
   assign scan_out = '0;
 
@@ -135,9 +136,9 @@ module smap
   logic                      row_freed;
   logic                      beat_valid;
   logic [ROW_BITS-1:0]       beat_data;
-  logic                      read_enable;
-  logic [ROW_INDEX_BITS-1:0] read_row;
-  logic [ROW_BITS-1:0]       read_data;
+  logic [1:0]                  read_enable;
+  logic [2*ROW_INDEX_BITS-1:0] read_row;
+  logic [ROW_BITS-1:0]         read_data;
 
   smap_fec_port u_fec_port (
     .clk(clk),
@@ -167,14 +168,17 @@ module smap
   logic                       decision_valid;
   logic                       decision_thirteen;
   logic [TABLE_ADDR_BITS-1:0] decision_table_row;
-  logic [POINTER_BITS-1:0]    decision_offset;
+  logic [2:0]                 decision_fine;
+  logic [SHIFT_COPIES*(POINTER_BITS-6)-1:0] decision_shift;
   logic [ROW_INDEX_BITS-1:0]  window_row;
   logic                       window_issuing;
   logic                       window_cross;
   logic                       window_stall;
   logic                       window_span;
 
-  smap_credit_loop u_credit_loop (
+  smap_credit_loop #(
+    .SHIFT_COPIES(SHIFT_COPIES)
+  ) u_credit_loop (
     .clk(clk),
     .reset(reset),
     .frame_start(frame_start),
@@ -192,7 +196,8 @@ module smap
     .decision_valid(decision_valid),
     .decision_thirteen(decision_thirteen),
     .decision_table_row(decision_table_row),
-    .decision_offset(decision_offset),
+    .decision_fine(decision_fine),
+    .decision_shift(decision_shift),
     .window_row(window_row),
     .window_issuing(window_issuing),
     .window_cross(window_cross),
@@ -242,13 +247,16 @@ module smap
   logic [2:0]           rotate_fine;
   logic [FEED_BITS-1:0] rotate_bits;
 
-  smap_rotate u_rotate (
+  smap_rotate #(
+    .SHIFT_COPIES(SHIFT_COPIES)
+  ) u_rotate (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .in_valid(decision_valid),
     .in_thirteen(decision_thirteen),
-    .in_offset(decision_offset),
+    .in_fine(decision_fine),
+    .in_shift(decision_shift),
     .window(window),
     .out_valid(rotate_valid),
     .out_thirteen(rotate_thirteen),
@@ -257,13 +265,15 @@ module smap
   );
 
   // Carry stage, I+2
-  logic                      carry_valid;
-  logic                      carry_thirteen;
-  logic [2:0]                carry_fine;
+  logic [TILES-1:0]          carry_valid;
+  logic [TILES-1:0]          carry_thirteen;
+  logic [3*TILES-1:0]        carry_fine;
   logic [FEED_BITS-1:0]      carry_bits;
   logic [ROW_FIELD_BITS-1:0] carry_row;
 
-  smap_carry u_carry (
+  smap_carry #(
+    .COPIES(TILES)
+  ) u_carry (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
@@ -298,9 +308,9 @@ module smap
       .clk(clk),
       .reset(tile_reset[t]),
       .scan_en(scan_en),
-      .in_valid(carry_valid),
-      .in_thirteen(carry_thirteen),
-      .in_fine(carry_fine),
+      .in_valid(carry_valid[t]),
+      .in_thirteen(carry_thirteen[t]),
+      .in_fine(carry_fine[3*t +: 3]),
       .in_bits(carry_bits[LOW +: SPAN]),
       .in_row(carry_row),
       .out_valid(slice_valid),

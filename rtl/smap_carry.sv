@@ -4,6 +4,7 @@
 module smap_carry
   import smap_pkg::*;
 #(
+  parameter  int COPIES = 1,
   localparam int FINE_SPAN = (LANES_PER_TILE % 8 == 0) ? 0 : 56,
   localparam int FEED_BITS = FINE_SPAN + SUBFRAME_MAX_BITS
 ) (
@@ -15,26 +16,31 @@ module smap_carry
   input  logic [2:0]                in_fine,
   input  logic [FEED_BITS-1:0]      in_bits,
   input  logic [ROW_FIELD_BITS-1:0] in_row,
-  output logic                      out_valid,
-  output logic                      out_thirteen,
-  output logic [2:0]                out_fine,
+  output logic [COPIES-1:0]         out_valid,
+  output logic [COPIES-1:0]         out_thirteen,
+  output logic [3*COPIES-1:0]       out_fine,
   output logic [FEED_BITS-1:0]      out_bits,
   output logic [ROW_FIELD_BITS-1:0] out_row
 );
 
   localparam int FEED_CHUNKS = (FEED_BITS + CHUNK_BITS - 1) / CHUNK_BITS;
 
-  // Stage control
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid <= 1'b0;
-      out_thirteen <= 1'b0;
-      out_fine <= '0;
-    end
-    else begin
-      out_valid <= in_valid;
-      out_thirteen <= in_thirteen;
-      out_fine <= in_fine;
+  // Stage control, one kept copy for each feeder slice
+  // Each slice's valid, mode and fine shift come from registers of its own beside it. Synthesis
+  // would merge the copies into one register whose nets span the row.
+  for (genvar c = 0; c < COPIES; c++) begin : g_control
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_valid[c] <= 1'b0;
+        out_thirteen[c] <= 1'b0;
+        out_fine[3*c +: 3] <= '0;
+      end
+      else begin
+        out_valid[c] <= in_valid;
+        out_thirteen[c] <= in_thirteen;
+        out_fine[3*c +: 3] <= in_fine;
+      end
     end
   end
 

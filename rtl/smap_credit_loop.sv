@@ -5,31 +5,35 @@
 
 module smap_credit_loop
   import smap_pkg::*;
-(
-  input  logic                       clk,
-  input  logic                       reset,
-  input  logic                       frame_start,
-  input  logic                       run,
-  input  logic                       pending_valid,
-  input  logic [CREDIT_BITS-1:0]     pending_rate,
-  input  logic [CREDIT_BITS-1:0]     pending_init,
-  input  logic [SETTING_BITS-1:0]    pending_setting,
-  input  logic [CREDIT_BITS-1:0]     active_rate,
-  input  logic [CREDIT_BITS-1:0]     active_init,
-  input  logic [SETTING_BITS-1:0]    active_setting,
-  input  logic [2:0]                 window_ready,
-  output logic                       frame_act,
-  output logic                       issuing,
-  output logic                       decision_valid,
-  output logic                       decision_thirteen,
-  output logic [TABLE_ADDR_BITS-1:0] decision_table_row,
-  output logic [POINTER_BITS-1:0]    decision_offset,
-  output logic [ROW_INDEX_BITS-1:0]  window_row,
-  output logic                       window_issuing,
-  output logic                       window_cross,
-  output logic                       window_stall,
-  output logic                       window_span,
-  output logic                       row_freed
+#(
+  parameter  int SHIFT_COPIES = 1,
+  localparam int SHIFT_BITS = POINTER_BITS - 6
+) (
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               frame_start,
+  input  logic                               run,
+  input  logic                               pending_valid,
+  input  logic [CREDIT_BITS-1:0]             pending_rate,
+  input  logic [CREDIT_BITS-1:0]             pending_init,
+  input  logic [SETTING_BITS-1:0]            pending_setting,
+  input  logic [CREDIT_BITS-1:0]             active_rate,
+  input  logic [CREDIT_BITS-1:0]             active_init,
+  input  logic [SETTING_BITS-1:0]            active_setting,
+  input  logic [2:0]                         window_ready,
+  output logic                               frame_act,
+  output logic                               issuing,
+  output logic                               decision_valid,
+  output logic                               decision_thirteen,
+  output logic [TABLE_ADDR_BITS-1:0]         decision_table_row,
+  output logic [2:0]                         decision_fine,
+  output logic [SHIFT_COPIES*SHIFT_BITS-1:0] decision_shift,
+  output logic [ROW_INDEX_BITS-1:0]          window_row,
+  output logic                               window_issuing,
+  output logic                               window_cross,
+  output logic                               window_stall,
+  output logic                               window_span,
+  output logic                               row_freed
 );
 
   localparam int STEP_12 = 8 * LANES_PER_TILE * 12;
@@ -142,13 +146,30 @@ module smap_credit_loop
       decision_valid <= 1'b0;
       decision_thirteen <= 1'b0;
       decision_table_row <= '0;
-      decision_offset <= '0;
+      decision_fine <= '0;
     end
     else begin
       decision_valid <= issue;
       decision_thirteen <= thirteen;
       decision_table_row <= {setting, thirteen};
-      decision_offset <= offset;
+      decision_fine <= offset[5:3];
+    end
+  end
+
+  // Chunk-shift copies for the rotation
+  // Each group of the rotation's chunks selects by shift registers of its own, kept apart in
+  // synthesis and placed beside the group. Copy c of shift bit k is bit SHIFT_COPIES k + c.
+  for (genvar k = 0; k < SHIFT_BITS; k++) begin : g_shift_bit
+    for (genvar c = 0; c < SHIFT_COPIES; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          decision_shift[SHIFT_COPIES*k + c] <= 1'b0;
+        end
+        else begin
+          decision_shift[SHIFT_COPIES*k + c] <= offset[6 + k];
+        end
+      end
     end
   end
 

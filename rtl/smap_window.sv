@@ -8,22 +8,22 @@
 module smap_window
   import smap_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      reset,
-  input  logic                      scan_en,
-  input  logic                      run,
-  input  logic                      frame_act,
-  input  logic                      issuing,
-  input  logic [ROW_INDEX_BITS-1:0] row,
-  input  logic                      crossed,
-  input  logic                      stall,
-  input  logic                      span,
-  input  logic                      write_event,
-  output logic                      read_enable,
-  output logic [ROW_INDEX_BITS-1:0] read_row,
-  input  logic [ROW_BITS-1:0]       read_data,
-  output logic [2*ROW_BITS-1:0]     window,
-  output logic [2:0]                ready
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        run,
+  input  logic                        frame_act,
+  input  logic                        issuing,
+  input  logic [ROW_INDEX_BITS-1:0]   row,
+  input  logic                        crossed,
+  input  logic                        stall,
+  input  logic                        span,
+  input  logic                        write_event,
+  output logic [1:0]                  read_enable,
+  output logic [2*ROW_INDEX_BITS-1:0] read_row,
+  input  logic [ROW_BITS-1:0]         read_data,
+  output logic [2*ROW_BITS-1:0]       window,
+  output logic [2:0]                  ready
 );
 
   typedef enum logic [1:0] {
@@ -33,104 +33,128 @@ module smap_window
     STEADY
   } mode_t;
 
-  mode_t mode;
+  // Read control, one kept copy for each half of the row
+  // Both copies hold the same state. Each drives the read enable and address of its own half of
+  // the buffer row and the window chunks beside it, so that no control net spans the row (one
+  // copy missed hold at column 6's read address by 70.2 ps at FF in run 009, with 603 hold misses
+  // in all).
+  localparam int HALF_CHUNKS = CHUNKS / 2;
 
-  // Rows written ahead
-  // stored is the number of rows written up to the last edge less the rows below the subframe
-  // decided at that edge. Taking off the row that this subframe crossed leaves the rows written from
-  // row upward, so row + j can be read when that count exceeds j.
-  localparam int COUNT_BITS = ROW_INDEX_BITS + 1;
+  logic [1:0] half_shift;
 
-  logic [COUNT_BITS-1:0] stored;
-  logic                  written_0;
-  logic                  written_1;
-  logic                  written_2;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    mode_t      mode;
+    logic [2:0] half_ready;
 
-  assign written_0 = crossed ? (stored >= COUNT_BITS'(2)) : (stored >= COUNT_BITS'(1));
-  assign written_1 = crossed ? (stored >= COUNT_BITS'(3)) : (stored >= COUNT_BITS'(2));
-  assign written_2 = crossed ? (stored >= COUNT_BITS'(4)) : (stored >= COUNT_BITS'(3));
+    // Rows written ahead
+    // stored is the number of rows written up to the last edge less the rows below the
+    // subframe decided at that edge. Taking off the row that this subframe crossed leaves the rows
+    // written from row upward, so row + j can be read when that count exceeds j.
+    localparam int COUNT_BITS = ROW_INDEX_BITS + 1;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stored <= '0;
+    logic [COUNT_BITS-1:0] stored;
+    logic                  written_0;
+    logic                  written_1;
+    logic                  written_2;
+
+    assign written_0 = crossed ? (stored >= COUNT_BITS'(2)) : (stored >= COUNT_BITS'(1));
+    assign written_1 = crossed ? (stored >= COUNT_BITS'(3)) : (stored >= COUNT_BITS'(2));
+    assign written_2 = crossed ? (stored >= COUNT_BITS'(4)) : (stored >= COUNT_BITS'(3));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stored <= '0;
+      end
+      else begin
+        stored <= stored + COUNT_BITS'(write_event) - COUNT_BITS'(crossed);
+      end
     end
-    else begin
-      stored <= stored + COUNT_BITS'(write_event) - COUNT_BITS'(crossed);
-    end
-  end
 
-  // Read and shift control
-  logic start;
-  logic shift;
-  logic queued;
+    // Read and shift control
+    logic                      start;
+    logic                      shift;
+    logic                      queued;
+    logic                      half_enable;
+    logic [ROW_INDEX_BITS-1:0] half_row;
 
-  assign queued = ready[2];
-  assign start = run & (issuing | frame_act) & written_0 & (!span | written_1);
+    assign queued = half_ready[2];
+    assign start = run & (issuing | frame_act) & written_0 & (!span | written_1);
 
-  always_comb begin
-    case (mode)
-      IDLE: begin
-        shift = 1'b0;
-        read_enable = start;
-        read_row = row;
-      end
-      FILL_FIRST: begin
-        shift = 1'b1;
-        read_enable = written_1;
-        read_row = row + ROW_INDEX_BITS'(1);
-      end
-      FILL_SECOND: begin
-        shift = 1'b1;
-        read_enable = written_2;
-        read_row = row + ROW_INDEX_BITS'(2);
-      end
-      default: begin
-        shift = !stall & crossed;
-        read_enable = !stall & (crossed | !queued) & written_2;
-        read_row = row + ROW_INDEX_BITS'(2);
-      end
-    endcase
-  end
-
-  // Mode and loaded rows
-  // During a fill, ready gives the rows as they will stand after the following shift, which is
-  // what the loop needs for its first decision.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      mode <= IDLE;
-      ready <= '0;
-    end
-    else begin
+    always_comb begin
       case (mode)
         IDLE: begin
-          if (start) begin
-            mode <= FILL_FIRST;
-          end
-          ready <= '0;
+          shift = 1'b0;
+          half_enable = start;
+          half_row = row;
         end
         FILL_FIRST: begin
-          mode <= FILL_SECOND;
-          ready <= {1'b0, written_1, 1'b1};
+          shift = 1'b1;
+          half_enable = written_1;
+          half_row = row + ROW_INDEX_BITS'(1);
         end
         FILL_SECOND: begin
-          mode <= STEADY;
-          ready <= {written_2, ready[1], 1'b1};
+          shift = 1'b1;
+          half_enable = written_2;
+          half_row = row + ROW_INDEX_BITS'(2);
         end
         default: begin
-          // The loop can still issue once on the flags it held at the stall, so the fill waits a
-          // cycle in IDLE and starts from the pointer as it stands after that.
-          if (stall) begin
-            mode <= IDLE;
-            ready <= '0;
-          end
-          else if (crossed) begin
-            ready <= {written_2, ready[2], ready[1]};
-          end
-          else begin
-            ready <= {ready[2] | written_2, ready[1], ready[0]};
-          end
+          shift = !stall & crossed;
+          half_enable = !stall & (crossed | !queued) & written_2;
+          half_row = row + ROW_INDEX_BITS'(2);
         end
       endcase
+    end
+
+    // Mode and loaded rows
+    // During a fill, the loaded rows are given as they will stand after the following shift,
+    // which is what the loop needs for its first decision.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        mode <= IDLE;
+        half_ready <= '0;
+      end
+      else begin
+        case (mode)
+          IDLE: begin
+            if (start) begin
+              mode <= FILL_FIRST;
+            end
+            half_ready <= '0;
+          end
+          FILL_FIRST: begin
+            mode <= FILL_SECOND;
+            half_ready <= {1'b0, written_1, 1'b1};
+          end
+          FILL_SECOND: begin
+            mode <= STEADY;
+            half_ready <= {written_2, half_ready[1], 1'b1};
+          end
+          default: begin
+            // The loop can still issue once on the flags it held at the stall, so the fill waits
+            // a cycle in IDLE and starts from the pointer as it stands after that.
+            if (stall) begin
+              mode <= IDLE;
+              half_ready <= '0;
+            end
+            else if (crossed) begin
+              half_ready <= {written_2, half_ready[2], half_ready[1]};
+            end
+            else begin
+              half_ready <= {half_ready[2] | written_2, half_ready[1], half_ready[0]};
+            end
+          end
+        endcase
+      end
+    end
+
+    assign half_shift[h] = shift;
+    assign read_enable[h] = half_enable;
+    assign read_row[ROW_INDEX_BITS*h +: ROW_INDEX_BITS] = half_row;
+
+    if (h == 0) begin : g_ready
+      assign ready = half_ready;
     end
   end
 
@@ -143,7 +167,7 @@ module smap_window
 
     smap_clock_gate u_gate (
       .clk(clk),
-      .enable(shift),
+      .enable(half_shift[c / HALF_CHUNKS]),
       .reset(reset),
       .scan_en(scan_en),
       .gated_clk(gated_clk)

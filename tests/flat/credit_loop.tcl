@@ -13,7 +13,7 @@ set loop_instance [env_or LOOP_INSTANCE u_credit_loop]
 set credit_bits 24
 set group_names {
   credit {credit[*]_reg}
-  pointer {offset[*]_reg row[*]_reg window_row[*]_reg decision_offset[*]_reg}
+  pointer {offset[*]_reg row[*]_reg window_row[*]_reg decision_fine[*]_reg decision_shift[*]_reg}
   issue {issue_state_reg issuing_reg window_issuing_reg crossed_reg row_freed_reg window_cross_reg
     decision_valid_reg window_stall_reg window_span_reg frame_act_reg}
   mode {decision_thirteen_reg decision_table_row[*]_reg}
