@@ -187,7 +187,7 @@ signoff: gds
 
 # The project's own checks of what sign-off does not measure
 .PHONY: own-checks
-own-checks: latency fourstate check-floorplan vt-share scan-shift flat mutant-proofs
+own-checks: latency fourstate check-floorplan vt-share scan-shift flat mutant-proofs gating
 
 # Floorplan and scan targets on the placed levels
 .PHONY: check-floorplan tile-check-floorplan top-check-floorplan
@@ -226,10 +226,13 @@ mutants:
 
 # Proofs that the tile's surviving control mutants change no tile output, and one caught mutant
 # that must give a counterexample
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs gating
 mutant-proofs:
 	bash tests/mutants/prove_survivors.sh
 	bash tests/mutants/prove_survivors.sh --expect-fail 93
+
+gating:
+	bash tests/gating/run.sh && bash tests/gating/run.sh --mutant 103
 
 latency:
 	bash tests/latency/run.sh

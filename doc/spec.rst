@@ -131,6 +131,33 @@ at the mean arrival of the top's registers; each memory's clock pins get a
 buffer of their own, fed from the register tree at the point that matches
 that mean.
 
+Tile clock gating
+~~~~~~~~~~~~~~~~~
+
+Each of the tile's four stages has a clock gate of its own, enabled by the
+valid of the stage before it, so a stage loads only at the edge at which a
+subframe enters it. For a subframe with ``in_valid`` high at edge T (edge I+4
+of the pipeline), the stages load as follows.
+
+==========  ==============================  =================  ========
+Stage       Registers                       Gate enable        Loads at
+==========  ==============================  =================  ========
+input       bit groups, 13-bit flag, row    ``in_valid``       T
+rounding    errors, parities, row fields    ``input_valid``    T+1
+fix         level indices, level table      ``round_valid``    T+2
+output      ``out_data``                    ``fix_valid``      T+3
+==========  ==============================  =================  ========
+
+While ``reset`` is high every gate is open, every stage loads its reset value
+at each edge, and the three valids are cleared. A subframe that meets a reset
+is dropped, and the later stages do not load for it. A stage loads at no other
+edge, so after a reset, and for as long as ``in_valid`` stays low, no gated
+clock of the tile gives a pulse. ``scan_en`` opens every gate, which only scan
+shift uses.
+
+A stage that loaded out of turn would reload the value it already holds, so a
+fault in this rule shows in power and not at the tile's ports.
+
 Resets
 ------
 

@@ -26,6 +26,7 @@ step "tile bench, mutants and coverage" signoff run signoff/smap_tile.toml --onl
 step "top bench, mutants and coverage" signoff run signoff/smap.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/smap.ci
 step "latency" bash tests/latency/run.sh
 step "tile mutant proofs" make mutant-proofs
+step "tile clock gating" make gating
 
 # Flow through placement of the tile, the main partition, with its placement gate
 # The top is placed against the routed tile's views, so CI takes it through synthesis only and
