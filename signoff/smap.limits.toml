@@ -78,3 +78,8 @@ max = 76.5
 figure = "sustained_fraction"
 value = "bench_gbaud / bench_peak_gbaud"
 min = 0.99
+
+# Outline fixed at RTL freeze: 635.040 um x 105.840 um (6:1), from the routed tile row at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 67213
