@@ -286,3 +286,77 @@ congestion: build/$(CONGESTION_LEVEL)/$(CONGESTION_STAGE).odb
 	DB=$< BOXES=$(CONGESTION_DIR)/boxes.txt openroad -exit -no_init flow/picture.tcl > /dev/null
 	python3 flow/heatmap.py $(CONGESTION_DIR)/congestion.$(CONGESTION_STAGE).csv $(CONGESTION_DIR)/boxes.txt \
 	  $(CONGESTION_DIR)/congestion.png
+
+# Hand-off views for the chip, in build/handoff, from the routed top and the tile's abstract
+# The products are named by their absolute paths, so that make matches them to no stage rule and
+# never rebuilds the top through its content stamps: the views come from the routed top that the
+# build folder holds, and a missing product stops the target.
+HANDOFF := build/handoff
+HANDOFF_LOGS := build/handoff_logs
+ROUTED_TOP := $(CURDIR)/build/smap
+ROUTED_TILE := $(CURDIR)/build/smap_tile
+HANDOFF_INPUTS := $(addprefix $(ROUTED_TOP)/,final.odb final.def final.v final.spef final.gds) \
+  $(addprefix $(ROUTED_TILE)/,final.v final.spef abstract/smap_tile.lef abstract/smap_tile.slow.lib \
+  abstract/smap_tile.fast.lib)
+HANDOFF_SCRIPTS := $(FLOW_STAGE) flow/smap.tcl constraints/smap.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,smap.gds smap.lef smap.slow.lib smap.fast.lib smap.v \
+  smap.slow.spef smap.fast.spef smap.func.sdc smap.shift.sdc smap_tile.lef smap_tile.slow.lib \
+  smap_tile.fast.lib smap_tile.v smap_tile.spef model/smap_model.sv model/smap_pkg.sv)
+
+# One OpenROAD session on the routed top: $(1) script, $(2) log name, $(3) extra environment
+define handoff_session
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(3) LEVEL=smap OUT=build/smap HANDOFF=$(HANDOFF) $(TIME) openroad -exit -no_init -threads $(THREADS) \
+	  flow/$(1).tcl > $(HANDOFF_LOGS)/$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1)
+	@tail -1 $(HANDOFF_LOGS)/$(2).log
+endef
+
+$(HANDOFF_INPUTS):
+	@echo "missing $@: make handoff does not build the routed top (make gds does)"
+	@exit 1
+
+$(HANDOFF)/smap.gds: $(ROUTED_TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/smap.v: $(ROUTED_TOP)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+# The kit's extraction rules hold one process corner, so both corners get the same parasitics.
+$(HANDOFF)/smap.slow.spef $(HANDOFF)/smap.fast.spef: $(ROUTED_TOP)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/smap_tile.%: $(ROUTED_TILE)/abstract/smap_tile.%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/smap_tile.v: $(ROUTED_TILE)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/smap_tile.spef: $(ROUTED_TILE)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/model/smap_model.sv: model/smap_model.sv
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/model/smap_pkg.sv: rtl/smap_pkg.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/smap.lef: $(ROUTED_TOP)/final.odb flow/handoff_lef.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,handoff_lef,lef)
+$(HANDOFF)/smap.%.lib: $(HANDOFF)/smap.%.spef $(ROUTED_TOP)/final.odb $(ROUTED_TILE)/abstract/smap_tile.%.lib \
+    flow/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,handoff_liberty,liberty.$*,CORNER=$*)
+$(HANDOFF)/smap.%.sdc: $(HANDOFF)/smap.slow.spef $(ROUTED_TOP)/final.odb $(ROUTED_TILE)/abstract/smap_tile.slow.lib \
+    flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,handoff_sdc,sdc.$*,MODE=$*)
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+
+# The checks hold the views to the routed top, its DEF and the sign-off run's GDS, and
+# handoff-damaged runs them on damaged copies, each of which must fail.
+.PHONY: handoff handoff-damaged
+handoff: $(HANDOFF)/SHA256SUMS
+	bash tests/handoff/run.sh
+handoff-damaged: $(HANDOFF)/SHA256SUMS
+	bash tests/handoff/run.sh --damaged

@@ -123,11 +123,11 @@ Sign-off's open items stand in `signoff/pending` with run 009's figures
 | `macros/` | behavioural models of the two SRAM macros, with the LEF pin names |
 | `model/` | the reference model, a SystemVerilog package |
 | `tb/` | the self-checking top-level bench |
-| `tests/` | latency test, floorplan check, mutant proofs, CI steps |
+| `tests/` | latency test, floorplan check, mutant proofs, hand-off checks, CI steps |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 
 ## Tools
@@ -141,7 +141,13 @@ builds both levels through detailed placement, `make tile-gds` the routed
 tile, and `make signoff` every level to GDS followed by both sign-off runs and
 the project's own checks (`make own-checks`: latency, four-state simulation,
 floorplan checks, SLVT share, scan shift simulation, flat timing and the
-proofs of the tile's surviving mutants).
+proofs of the tile's surviving mutants). `make handoff` writes the views
+for the chip into `build/handoff` from the routed top, without rebuilding it:
+GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes, the
+tile's abstract and the reference model. It then checks the Liberty against
+timing on the routed top, the LEF against the DEF and the GDS against the
+sign-off run's, and `make handoff-damaged` shows each check failing on a
+damaged copy. The integration notes describe the views and their limits.
 
 ## Test
 
