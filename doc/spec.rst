@@ -269,7 +269,7 @@ Region               Contents
 South band           tiles 0 to 7, R0, channels of 4.0 to 4.4 um
 North band           sixteen buffer macros in one row along the north edge
                      in facing pairs (R0 and MY) around 12 um pin channels,
-                     21.6 um apart, with 90 um left open in the middle of
+                     21.6 um apart, with 130 um left open in the middle of
                      the die, and the point table at the west end of the
                      row; the chunk rotation under the buffer, and the
                      feeder slices, placed by the tool toward their tiles
@@ -290,6 +290,70 @@ open and the table at its west end, the same netlist overflowed by 18 after
 three rounds (run 005). Tile inputs (``in_*`` and ``reset``, 298 pins at nine lanes) are on
 the tile's north edge, its 360 outputs on its south edge, on M3 and M5, and
 its clock pin in the middle of the north edge.
+
+East-west wire demand
+~~~~~~~~~~~~~~~~~~~~~
+
+Every rotated chunk needs data from all sixteen columns, so the rotation's
+nets cross the row whatever its arrangement. We counted, on run 009's
+detailed routes (``tests/route/cut_demand.tcl``), the nets that cross each
+vertical cut of the top, by class, against the horizontal tracks left free
+by the memories' obstructions (M1 to M4 over their whole outline) and the
+grid (one M2 track in seven, 12 of every 84 M6 tracks). The band is the
+strip between the tiles and the memories' lower edge (43.7 to 70.1 um).
+Over the tiles only M6 is free, and over the memories only M6 and a 2.2 um
+strip of M2 and M4 above them.
+
+=========  =====================  ======  =======  =======  =====  ======  =====  ==========================  =========
+x (um)     Cut                    Column  Window   Rotated  Table  Other   Total  Band M2 / M4 / M6 (used)    Ratio
+=========  =====================  ======  =======  =======  =====  ======  =====  ==========================  =========
+214.0      column 5, west edge    354     31       275      178    372     1210   244/592 407/548 252/351     0.61
+243.9      column 6, west edge    159     412      260      178    430     1439   310/592 427/548 282/351     0.68
+272.1      west end of the gap    89      832      91       179    315     1506   328/592 445/548 297/351     0.72
+320.0      middle of the gap      1       1507     139      178    389     2214   365/588 345/548 312/351     0.69
+362.6      east end of the gap    14      989      100      182    324     1609   349/592 460/548 307/351     0.75
+370.0      column 8, pin side     22      944      100      178    326     1570   304/592 476/548 322/351     0.74
+413.2      column 10, west edge   197     213      351      177    387     1325   263/592 453/548 287/351     0.67
+=========  =====================  ======  =======  =======  =====  ======  =====  ==========================  =========
+
+Column is the buffer's read data, Window the window registers' outputs into
+the rotation, Rotated the rotation's and the carry stage's outputs toward
+the slices, Table the point-table row, and Other the controls, clocks, tile
+inputs and write data. The ratio is the band's demand over its free tracks.
+At the ends of the open middle the band's M4 and M6 run at 0.87 and 0.92 of
+their free tracks at 370 um, while M6 over the tiles carries under a tenth
+of its 588. The rotation's data at each end (1,012 nets west, 1,103 east) is
+at the floor of any central rotation, which needs the 512 column bits of its
+side in and about 530 rotated bits out. About 650 nets turn around each
+corner of the open middle, and the cells there stood at 80% to 97% of the
+row area in 10 um bins (x 240 and 380 um), where the route's leftover
+violations lay. The window registers (x 227 to 453 um, 5th to 95th
+percentile), the rotation's output registers (232 to 405 um) and the carry
+registers (227 to 415 um) spread well past the 90 um open middle
+(272 to 362 um).
+
+The arrangements weighed, with the worst cut over a memory estimated from
+the same net classes:
+
+===========================================================  =====  ============
+Arrangement                                                  Ratio  Corner nets
+===========================================================  =====  ============
+Run 009, central rotation in a 90 um open middle (measured)  0.78   677
+Each output chunk's selection beside its slice               0.98   0
+Two half-row rotations                                       1.07   968
+Three 30 um gaps, a rotation in each                         0.98   836
+Corner keep-outs added to run 009's arrangement              0.78   677
+===========================================================  =====  ============
+
+Once the selection leaves the middle, the window's 1,024 bits must travel
+the row, so each of the others is worse at its worst cut. Keep-outs change
+no cut, and run 009's partial blockages at the corners only moved the
+cluster to the next column. We therefore keep the central rotation and
+widen the open middle to 130 um, near the 138 um that the row allows when
+it stays centred with the point table at its west end, so that the rotation
+and its registers fit between the memories at a lower placement density
+(0.55). The M2 of the
+whole top keeps 30% of its tracks for pin access in global routing.
 
 Power
 -----

@@ -12,6 +12,13 @@ set ::clock_tree_built [expr {$stage ne "placed"}]
 load_stage_corners $stage
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+# A level may reserve more of a layer within a region (route_region_adjustments: box in um,
+# layer and fraction).
+if {[info exists route_region_adjustments]} {
+  foreach {box layer adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 global_route -allow_congestion -congestion_iterations $::env(ITERATIONS) \
   -congestion_report_file $out/congestion.$stage.rpt -verbose
 gui::dump_heatmap Routing $out/congestion.$stage.csv

@@ -45,6 +45,13 @@ if {![info exists clock_min_layer]} {
 }
 set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer $route_adjustment
+# A level may reserve more of a layer within a region (route_region_adjustments: box in um,
+# layer and fraction).
+if {[info exists route_region_adjustments]} {
+  foreach {box layer adjustment} $route_region_adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
 file mkdir $out/reports
 route_globally $out/reports/congestion.rpt
 estimate_parasitics -global_routing

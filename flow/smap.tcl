@@ -24,15 +24,21 @@ set synth_prefix_adders {smap_credit_loop.sv}
 # Floorplan
 # The outline was derived from the routed tile's row at RTL freeze, and is fixed. Buffer macros
 # sit in facing pairs around their pin channels. The chunk rotation sends about 2,000 nets across
-# the middle of the die, more than M6 alone carries over a memory, so the middle 90 um of the
-# memory row is left open and the point table stands at the west end of the row.
+# the middle of the die, more than M6 alone carries over a memory, so the middle of the memory
+# row is left open and the point table stands at the west end of the row. In run 009 the open
+# middle (90 um) was filled by the rotation, and the window registers were placed out under the
+# columns beside it, so that about 1,000 of their nets crossed each end of the open middle in the
+# band below the memories (the column read data would be 512 a side), and the band's M2 and M4
+# were 70% full there, where every leftover violation of the detailed route lay. The open middle
+# is 130 um wide, which still leaves the row centred on the die with the point table at its west
+# end.
 set die_outline {635.040 105.840}
 set core_margin 1.08
 set macro_top_margin 2.16
 set pin_channel 12.096
 set pair_gap 21.6
 set table_slot 0
-set center_gap 90
+set center_gap 130
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
 
@@ -51,8 +57,10 @@ set scan_unstitched {*sync.stage1_reg*}
 set macro_halo 1.08
 
 # Placement and repair
-# Setup is repaired to a margin at placement, to leave room for the clock tree and routing.
-set place_density 0.60
+# Setup is repaired to a margin at placement, to leave room for the clock tree and routing. The
+# placement density is lower than the tile's, so that the rotation and the window registers
+# spread within the open middle rather than under the memories.
+set place_density 0.55
 set setup_margin 20
 set max_layer M7
 
@@ -82,8 +90,13 @@ set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # three times in 50 minutes and dropped the rules of the tiles' clock tree, so it was stopped.
 set clock_min_layer M4
 # Usage is under a third of the resource, and the band's hot spots are where the rotation crosses
-# the middle, so the global router keeps a smaller reserve than in the tile.
+# the middle, so the global router keeps a smaller reserve than in the tile. In the north band M2
+# keeps 30% of its tracks for the cells' pins: in run 009 the crossing took 70% of the band's M2
+# at the ends of the open middle, where the detailed route's shorts and spacing faults on M2 and
+# M3 stayed. Under the tiles M2 carries the jogs of the 2,880 symbol outputs to their pins, and
+# the same reserve there left 188 tracks over along the south edge (run 010, first start).
 set route_adjustment 0.10
+set route_region_adjustments {{0 43.74 635.04 105.84} M2 0.30}
 # A diagnostic route of the tree stage left 71 tracks over after three rounds, all at the edges
 # of the two columns beside the open middle of the memory row, which detailed routing can clear.
 set route_congestion_iterations 30
@@ -91,21 +104,20 @@ set route_overflow_limit 100
 # Repair on the global routes is slow at this size, since each change is routed again. Setup
 # repair ran 16 minutes without finishing its first pass (run 006), and hold repair, from -80.9 ps
 # at 1,599 endpoints, ran 35 minutes without reaching its first progress line (run 008), so both
-# go to the ECO stage, where the routed design's parasitics stand.
-set route_repairs {}
-# The detailed route of run 006 took 3 h 10 min for 14 passes at eight threads and still had 157
-# violations, with up to 13 minutes a pass spent in single workers. The route stage and the ECO
-# stage's route each end after four passes, and what is left is reported by the sign-off run.
-set route_end_iteration 4
-# The ECO stage's route connects the cells that its repairs add in one pass, since each pass over
-# the whole top takes 13 to 20 minutes at 14 threads (run 007).
-set eco_route_end_iteration 1
+# go to the ECO stage, where the routed design's parasitics stand. Slew, capacitance and fanout
+# are repaired here, since run 009 reached the routed design with 795 slew misses.
+set route_repairs {design}
+# The detailed route runs until it reports no violations. The pass limit is a guard only: runs
+# 006 and 009 fell to a few hundred violations by the fifth pass (157 left after 14 in run 006).
+set route_end_iteration 24
 # In run 007 the repairs added 5,656 hold buffers and touched 11,086 nets, and the incremental
 # global route that follows was still in maze routing after 27 minutes, single-threaded. Run 008
 # reaches the ECO stage with fewer hold misses (-80.9 ps at 1,599 endpoints on the global routes,
 # against -139.5 ps at 2,521), and the incremental route may keep to a few rounds of congestion
 # repair (flow/eco.tcl). Until that route is seen to finish on the top, which run 008 tries apart
 # from make, the stage only fills and writes the products, so that make signoff ends in time.
-set eco_repairs 0
+# The repairs are on again: run 009's setup and slew misses come from the one select register,
+# now copied in the RTL, and hold is left to this stage with the route's own parasitics.
+set eco_repairs 1
 set eco_route_congestion_iterations 5
 set fill_cells {FILLER FILLERxp5}
