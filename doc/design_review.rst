@@ -237,8 +237,8 @@ the arithmetic. The point table's own paths were found to close with margin
        the near columns need 86 ps of hold delay at FF while the far one
        has +13.6 ps of setup at SS on the same net.
      - medium
-     - A kept copy of the write row and of the read controls for each half
-       of the row (RTL), open.
+     - A kept copy of the write row and of the read control for each half
+       of the row (RTL, commit 319fabb, after freeze).
      - Setup at SS and hold at FF on columns 0, 6, 7, 8 and 15 after route.
    * - F4
      - The credit loop does not close in one cycle: -21 ps setup and
@@ -266,6 +266,120 @@ the arithmetic. The point table's own paths were found to close with margin
        ``slice_valid`` registers were merged into one. Timing against the
        tile's view still passes (+238 ps at tile 7).
      - low
-     - The plan's text is corrected. Per-tile copies are an RTL change,
-       open.
+     - The plan's text is corrected. Each slice has its own valid since
+       commit a80f6ea (its own reset copy), and a kept copy of the carry
+       stage's valid, mode and fine shift since commit 319fabb.
      - Flat timing of the top.
+
+Review of the run 010 floorplan
+-------------------------------
+
+The floorplan of run 010 (a 130 um open middle, placement density 0.55, an
+M2 reserve in the north band, and the RTL copies of the rotation's selects,
+the slices' controls and the buffer's controls) was reviewed by a reviewer
+who had no part in it and was given only the requirements and the change
+(the diff and the placed picture). The reviewer ran no tool. Findings G1 to
+G12, with what was done and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The cut table was measured on run 009's 90 um open middle and its
+       16:1 selects; no row stands for the chosen arrangement, and a wider
+       middle cannot lower the nets that cross its ends, only the corner
+       density.
+     - high
+     - Open. The table is measured again on run 010's routes with the new
+       ends and density bins.
+     - ``tests/route/cut_demand.tcl`` on run 010's routed top.
+   * - G2
+     - With the router's reserves, the band's M4 and M6 at the ends of the
+       open middle are at or over what the router may use, and the M2
+       reserve moves demand onto them. M6 over the tiles stays unused.
+     - high
+     - Open. The global route of run 010 left 3 tracks over; the detailed
+       route's leftovers decide it.
+     - Run 010's global and detailed route, violations by place.
+   * - G3
+     - The specification said the whole top's M2 keeps 30%, the script
+       only the north band; routability-driven placement is written but
+       not used.
+     - medium
+     - The specification now says the north band. Routability-driven
+       placement is left for a trial of its own.
+     - ``doc/spec.rst``, section East-west wire demand.
+   * - G4
+     - A lower density spreads every cluster; nothing holds the window,
+       rotation and carry registers between the memories, and the placed
+       picture shows the band's cells from about 200 to 455 um.
+     - high
+     - Open. The registers' spread is measured on run 010.
+     - ``tests/route/cut_demand.tcl`` cell positions on run 010.
+   * - G5
+     - Nothing shown stops synthesis from merging the register copies, and
+       no constraint puts a copy beside its group.
+     - medium
+     - The synthesized netlist of run 010 holds all 32 shift copies, 8
+       copies of each slice control and both halves' window state and
+       write rows. Placement beside their groups is not constrained.
+     - Synthesis of commit 319fabb (``build/smap/synth.v``).
+   * - G6
+     - The copies add load to the credit loop, and each half's read
+       control is still combinational from the loop's registers to columns
+       up to 250 um away; ``frame_start`` has 443 ps from its pin.
+     - high
+     - Open until routed. On the global routes the worst setup path is the
+       loop's (``pending_valid_reg`` to ``u_credit_loop.row[4]_reg``,
+       -73.9 ps after repair).
+     - Flat timing and the credit-loop excerpts of run 010.
+   * - G7
+     - The wider gap moves the columns outward and changes the memory
+       clock feeds and the gated branches.
+     - medium
+     - Open. The memory clock pins come out up to 168 ps later on the
+       global routes than the tree stage estimated (run 010); the feeds
+       must be balanced on the global routes' parasitics.
+     - ``tests/clock/arrivals.tcl`` at the tree, global-route and final
+       stages (run 010's correlation table).
+   * - G8
+     - Hold at the memory inputs gets worse, and its repair is left to
+       the ECO stage, inside the 12 um pin channels.
+     - high
+     - Open. 230 memory input pins miss hold at FF on run 010's global
+       routes; the ECO stage repairs them on the routed parasitics.
+     - Run 010's ECO stage and sign-off ``slack``.
+   * - G9
+     - Scan chains link registers across clock-gate branches and across
+       the ends of the open middle; shift paths between branches with
+       different latencies fail hold at FF.
+     - medium
+     - Open. About 430 of run 010's hold misses on the global routes are
+       such scan paths; stitching within each gate's registers is next.
+     - Sign-off ``slack`` in mode ``shift``; ``make scan-shift``.
+   * - G10
+     - The point table moves 20 um further west into the corner where the
+       register port, the resets and the clocks enter.
+     - medium
+     - Open. Its paths are judged on run 010's routed timing.
+     - Run 010's routed timing report.
+   * - G11
+     - The ends of the open middle are moved but not treated.
+     - medium
+     - Run 009's partial blockages stay at the new ends; nothing else was
+       added.
+     - Run 010's detailed-route violations by place.
+   * - G12
+     - The route and ECO settings change the run time without a run
+       behind them; a comment on the ECO stage's repairs was left stale.
+     - medium
+     - The ECO stage takes the route stage's pass limit when the level
+       sets none. The stale comment is corrected with the next settings
+       change, since the settings file is an input of every stage.
+     - Run 010's route and ECO stage times and passes.

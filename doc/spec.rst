@@ -62,6 +62,28 @@ and four 16-way lookups of 10 bits. Nine lanes a tile comes nearest, so the
 block has 72 lanes, issues 76.5 GBd at its peak, and its symbol bus is
 2,880 bits wide. Nothing was added to reach the estimate.
 
+The planned size is therefore about 150,000 to 170,000 placed cells, not
+220,000. The estimate allowed 25,000 cells a tile and 20,000 for the top's
+own logic; the tile places about 14,000 and the top about 50,000, most of
+the top's growth being a buffer at each of its 4,013 signal ports, hold
+buffers and the clock tree.
+
+.. list-table:: Cells by level (standard cells, without fill and taps)
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - Final route
+   * - ``smap_tile``
+     - 12,340 (run 005)
+     - 14,406 (run 005's routed tile, rebuilt unchanged since)
+   * - ``smap``, own logic
+     - 38,067 (run 010)
+     - 53,185 (run 009)
+   * - Whole block, eight tiles
+     - 136,787
+     - 168,433 (run 009)
+
 Pipeline
 --------
 
@@ -352,8 +374,9 @@ cluster to the next column. We therefore keep the central rotation and
 widen the open middle to 130 um, near the 138 um that the row allows when
 it stays centred with the point table at its west end, so that the rotation
 and its registers fit between the memories at a lower placement density
-(0.55). The M2 of the
-whole top keeps 30% of its tracks for pin access in global routing.
+(0.55). In the north band, global routing keeps 30% of M2's tracks for the
+cells' pins. Under the tiles M2 carries the symbol outputs' jogs to their
+pins, and the same reserve there left 188 tracks over (run 010).
 
 Power
 -----

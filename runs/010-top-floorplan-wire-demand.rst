@@ -1,0 +1,129 @@
+Run 010: the rotation's select copies, the wider open middle and the repairs back in
+=====================================================================================
+
+Run 009 left the top's detailed route with 311 violations at both ends of the
+open middle, its worst setup path on one select register that fanned out to
+the whole rotation, and its ECO repairs out of ``make``. This run changed the
+RTL at those causes, derived the floorplan from the wire demand, and ran the
+top in the build folder of the main checkout at 12 threads. The tile was
+rebuilt there at 8 and 12 threads with the changed stage scripts, and its DEF
+and its Liberty and LEF views came out byte for byte as before, so the top was
+built against the same tile views as run 009.
+
+Changes
+-------
+
+* RTL (commit 319fabb). The chunk rotation is written out as four stages of
+  8, 4, 2 and 1 chunks, whose chunks take their select from eight kept
+  copies of the chunk shift each (``decision_shift``, 32 registers). A 16:1
+  select for each output chunk with a select of its own shared no logic
+  between the chunks and gave 13,541 more cells in a trial synthesis; the
+  stages give 38,067 cells against 38,301. The carry stage keeps a copy of
+  its valid, mode and fine shift for each slice (review finding F6), and the
+  bit buffer's write row and the window's read control are kept per half of
+  the memory row (F3). Bench, coverage and mutants of the top pass on the
+  RTL (survivors 13 and 110).
+* Floorplan (commit 6adb588). ``doc/spec.rst`` (section East-west wire
+  demand) counts the nets across each vertical cut of run 009's routes
+  (``tests/route/cut_demand.tcl``). The central rotation's demand at the
+  ends of the open middle is at the floor (about 1,050 nets a side), and
+  every other arrangement weighed there is worse at its worst cut. The
+  leftovers lay where the cells stood at 80% to 97% in 10 um bins, with the
+  window, rotation and carry registers spread past the 90 um open middle.
+  The open middle is now 130 um and the placement density 0.55 (0.60).
+* Global route. M2 keeps 30% of its tracks in the north band for the cells'
+  pins (``route_region_adjustments``); repair_design runs on the global
+  routes (``route_repairs {design}``); the detailed route's pass limit is a
+  guard (24); the ECO stage's repairs are on (``eco_repairs 1``).
+
+First starts
+------------
+
+Two arrangements went to global routing side by side at six threads, both
+with a global M2 reserve of 30%: the 130 um open middle (A) and run 009's
+90 um (B). At the tree stage both closed setup within a few ps (A -1.4 ps,
+B -11.5 ps at SS). A's global route left 199 tracks over after 30 rounds,
+188 of them along the south edge, where M2 under the tiles carries the jogs
+of the 2,880 symbol outputs to their pins::
+
+   global route: 199 tracks over capacity, at most 100 allowed
+   Error: groute.tcl, 55 global route left 199 tracks over capacity
+
+B's global route restarted its 30 rounds after the first 30, and it was
+stopped. The reserve was then kept to the north band, and A was rerun from
+synthesis (the settings file is an input of every stage).
+
+The run that counts
+-------------------
+
+Commit 6adb588, ``make top-groute`` and then ``make top-route`` at 12
+threads. Placement and the tree stage repeat the first start of A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 009
+     - Run 010
+   * - Synthesis cells (top's own)
+     - 38,301
+     - 38,067
+   * - Tree stage, setup at SS / hold at FF (ps, estimated)
+     - +10.1 / -0.6
+     - -1.4 / -29.6 (TNS -1.5 / -65.1)
+   * - Hold buffers at the tree stage
+     - 5,586
+     - 840
+   * - Global route, first pass (overflow after 30 rounds, time)
+     - 0 tracks, 1,043 s
+     - 3 tracks, 1,582 s
+   * - Global routes before repair, setup / hold (ps)
+     - -47.7 / -60.8
+     - -94.5 / -109.0 (TNS -1,566 / -37,533)
+   * - repair_design on the global routes
+     - not run
+     - 97 slew misses, 149 buffers, 6 resized
+   * - Global routes after repair and a second route, setup / hold (ps)
+     - not run
+     - -73.9 / -123.8 (TNS -1,242 / -68,731), 3 tracks over
+   * - Global route stage
+     - 1,043 s
+     - 3,623 s
+
+The hold-buffer count at the tree stage is not comparable on its own: both
+add about 1.5% of area, but run 010's hold repair took the kit's delay
+cells where run 009 took buffers.
+
+The worst setup path on the global routes is the credit loop's, from
+``pending_valid_reg`` into ``u_credit_loop.row[4]_reg``: the launch clock
+arrives at 593.7 ps and the capture clock at 483.5 ps, and the last net, from
+a BUFx12f across to the row register's AOI21, slews 124 ps. The hold misses
+at FF on the global routes (1,508 endpoints) are the FEC input registers
+(``beat_data``, 414), scan paths between the window's and the rotation's
+registers (about 430), the buffer macros' inputs (230), the slices' registers
+(154) and the carry and rotation registers (200).
+
+Clock arrivals, tree stage against the global routes
+(``tests/clock/arrivals.tcl``, one corner a session, ps)::
+
+   pin                                     SS tree  SS routes    FF tree  FF routes
+   g_tile[0].u_tile/clk                      431.0      471.3      296.8      323.1
+   g_tile[4].u_tile/clk                      430.2      459.8      296.2      314.0
+   g_tile[7].u_tile/clk                      428.9      462.7      295.0      316.2
+   g_column[0] rclk                          549.8      582.9      357.7      378.9
+   g_column[4] rclk                          551.8      720.3      368.0      502.6
+   g_column[8] rclk                          561.7      727.9      361.7      491.9
+   g_column[12] rclk                         576.8      681.9      370.5      452.9
+   u_ptable.u_ram/clk                        569.9      625.1      371.4      409.7
+   u_credit_loop.credit[0]_reg               577.7      594.0      373.5      379.0
+   u_credit_loop.offset[6]_reg               585.8      595.1      380.9      379.8
+   decision_shift[0]_reg                     563.4      641.8      354.3      419.4
+   decision_shift[31]_reg                    616.3      775.7      402.8      531.8
+
+The loop's registers agree within 10 ps and the tiles' clock pins within
+about 40 ps, but the memories' feeds and the far branches of the tree come
+out up to 168 ps later on the global routes than the tree stage estimated.
+The tree is balanced on the estimate, so those branches' skew turns into the
+hold misses above, which the ECO stage must now mend with the route's own
+parasitics. Balancing the feeds on the global routes' parasitics is the
+next step for the tree.
