@@ -127,3 +127,107 @@ The tree is balanced on the estimate, so those branches' skew turns into the
 hold misses above, which the ECO stage must now mend with the route's own
 parasitics. Balancing the feeds on the global routes' parasitics is the
 next step for the tree.
+
+The feed of column 4 shows where the difference comes from (arrival at the
+input of each stage at SS, ps)::
+
+   net (half-perimeter)               tree stage   global routes
+   clknet_0_clk (70 um)                    203.2           217.7
+   clknet_1_0_0_clk (47 um)                242.5           265.0
+   clknet_1_0_1_clk (46 um)                279.1           306.1
+   clknet_1_0_2_clk (195 um, 5 pins)       352.2           444.1
+   clknet_leaf_3_clk (29 um)               402.6           513.7
+   delaynet_20_clk (30 um)                 435.8           578.8
+   delaynet_19_clk (76 um)                 479.4           643.6
+   clkfeed_10_net (memory pins)            551.8           720.3
+
+Every net of the branch is slower on the global routes, the 195 um net by
+65 ps alone. Its guides zigzag between M4, M5 and M6 through the band
+(104 guides, about twice the half-perimeter), and the tree stage estimates
+the wire as a straight M5 run. The tiles' own tree, whose long branches got
+repeaters in run 007, agrees within 40 ps. The same repeaters on the top's
+long tree nets, or routing the tree's nets ahead of the signals, is the
+fix to try.
+
+Detailed route
+--------------
+
+The detailed route ran to zero violations for the first time on the top, in
+seven passes and 1 h 16 min at 12 threads (32.2 GB peak), under the guard
+of 24 passes::
+
+   pass   violations   (run 009)
+   0      27,758       42,901
+   1       4,752       11,731
+   2       3,774        9,976
+   3         179        1,220
+   4          14          311 (route ended by setting)
+   5           8
+   6           0
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:50:09, elapsed time = 01:15:55, memory = 27262.50 (MB), peak = 32215.94 (MB)
+
+Routed timing, route-stage extraction (ps)::
+
+   mode func, corner slow   setup -116.9 (TNS -840)    hold -138.5
+   mode func, corner fast   setup +179.2               hold -132.4 (TNS -71,862)
+
+The ECO stage repairs these on the same parasitics.
+
+The wire demand on run 010's routes (``tests/route/cut_demand.tcl``, whose
+window group now also takes the registers that Yosys names after the
+rotation's first stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 009
+     - Run 010
+   * - Nets across the west end of the open middle
+     - 1,485
+     - 1,466
+   * - Nets across the east end
+     - 1,600
+     - 1,527
+   * - Nets turning at the west / east corner
+     - 637 / 677
+     - 613 / 684
+   * - Worst band cut, all layers
+     - 0.75
+     - 0.68 (390 um)
+   * - Worst band cut, M4 / M6
+     - 0.87 / 0.92
+     - 0.83 / 0.92
+   * - Window registers, x 5th to 95th percentile (um)
+     - 227 to 453 (open middle 272 to 362)
+     - 238 to 413 (open middle 252 to 382)
+   * - Densest 10 um bins at the corners
+     - 95% (240, 70), 97% (380, 80)
+     - 80% (240, 70), 90% (400, 90)
+
+As the review's finding G1 expected, the wider open middle hardly changes
+the nets that cross its ends. What changed is where the cells stand and how
+much of M2 the crossing may take: the densest corner bins fell by about 15
+points, and with 30% of the band's M2 kept for pins the route cleared the
+corners' M2 and M3 faults that it could not clear in run 009.
+
+ECO stage (``eco_repairs 1``, inside ``make``)
+----------------------------------------------
+
+On the route stage's parasitics::
+
+   repair_design   136 slew misses, 55 buffers in 120 nets, 17 resized
+   setup           48 endpoints, repaired (24 resized, 1 buffer)
+   hold            1,963 endpoints at -132.4 ps; 3,134 hold cells, ends at -72.6 ps
+                   (RSZ-0064, u_bitbuf.g_column[5].u_column.u_macro/raddr_in[4])
+   setup           117 endpoints, repaired (58 resized)
+   hold            152 endpoints; 17 hold cells, ends at -31.9 ps
+                   (RSZ-0064, u_bitbuf.g_column[8].u_column.u_macro/raddr_in[4])
+   eco: 6239 nets touched
+
+The hold left is at the read addresses of columns 5 and 8. The clocks of
+column 4 (column 5's pair) and column 8 come out 135 and 152 ps later at SS
+than the tree stage estimated. Why the repair stops there (RSZ-0064) was not
+traced in this run.

@@ -33,6 +33,7 @@ GROUPS = [
     (r"^u_ptable\.u_ram$", "table"),
     (r"^g_tile\[\d+\]\.u_tile$", "tile"),
     (r"^u_rotate\.(g_chunk\[\d+\]\.candidate|window)\[\d+\]_reg$", "window"),
+    (r"^u_rotate\.g_stage\[0\]\.stage_in\[\d+\]_reg$", "window"),
     (r"^u_window\.(low_row|high_row)\[\d+\]_reg$", "window"),
     (r"^(rotate|carry)_bits\[\d+\]_reg$", "rotate"),
     (r"^carry_row\[\d+\]_reg$", "table"),
