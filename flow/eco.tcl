@@ -118,7 +118,34 @@ if {$touched > 0} {
   } elseif {[info exists route_end_iteration]} {
     lappend route_options -droute_end_iter $route_end_iteration
   }
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_options
+  # The router can stop with DRT-1231 on a pin that has lost its access points beside new cells
+  # (run 010, a slice register's D pin). The wires of every net on that pin's cell are then
+  # removed and the route is run again, a few times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_options} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name after $message"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: route attempt $attempt stopped at $inst_name ($message); its nets' wires removed"
+  }
 }
 
 # Fill

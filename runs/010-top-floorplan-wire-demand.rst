@@ -231,3 +231,29 @@ The hold left is at the read addresses of columns 5 and 8. The clocks of
 column 4 (column 5's pair) and column 8 come out 135 and 152 ps later at SS
 than the tree stage estimated. Why the repair stops there (RSZ-0064) was not
 traced in this run.
+
+Tile
+----
+
+The tile's sign-off run was repeated on the unchanged tile (``signoff run
+signoff/smap_tile.toml --record``): ``SIGNOFF OPEN``, 25 passed, open only on
+its control mutants, 13 of 20 caught (bar 14), the same seven survivors.
+Its ``tool:`` row was tried again as the command's notes ask, with the same
+result. The seven survivors break the tile's clock-gating rule, now written
+in ``doc/spec.rst`` (section Tile clock gating), and the new own check
+``make gating`` (``tests/gating``), a testbench of the tile alone that counts
+each stage's gated clock pulses against the loads the rule gives, fails on
+every one of them and on mutants 93 and 94, and passes on the design (4,024
+edges). The sign-off bench may not reach inside the design (its ``design``
+check, ``bench/inside``), so it cannot carry that assertion.
+
+The ECO stage's detailed route went from 13,146 violations after its first
+pass to 1,352 after its second, and then stopped in its third, 40 minutes
+into the stage::
+
+   [ERROR DRT-1231] Pin g_tile\[4\].slice_groups\[109\]_reg/D does not have access point
+   Error: eco.tcl, 122 DRT-1231
+
+The pin lies in the slice registers beside the new hold cells. The stage now
+catches the stop, removes the wires of every net on the named cell, and runs
+the route again (at most four times); ``make`` then reran the ECO stage.

@@ -140,3 +140,25 @@ at the fast corner. A dash means the stage had not been reached.
      - 311 router violations; 28 deck markers in 141 of 704 windows
      - 7,162 (top cells, sign-off)
      - `009-top-grid-clock-rules <009-top-grid-clock-rules.rst>`_
+   * - 010
+     - 6adb588
+     - ``smap``
+     - rotation select copies and kept control copies (RTL), 130 um open middle, density 0.55, M2 reserve in the north band, repairs on the global routes and in the ECO stage; ``make`` in the main checkout's build folder
+     - -1.4 (tree), -73.9 (global routes), -116.9 (routed), FINAL_SETUP
+     - -1.5 (tree), -1,242 (global routes), -840 (routed)
+     - -29.6 (tree, 840 hold cells), -123.8 (global routes), -132.4 (routed), FINAL_HOLD
+     - 3 tracks after 30 rounds
+     - 0 router violations after 7 passes; FINAL_DRC
+     - FINAL_AREA
+     - `010-top-floorplan-wire-demand <010-top-floorplan-wire-demand.rst>`_
+   * - 010
+     - 7a1c0c6
+     - ``smap_tile``
+     - rebuilt with the changed stage scripts, byte for byte as before; sign-off rerun (OPEN on its control mutants, the ``tool:`` row)
+     - +1.0 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - -
+     - clean (sign-off ``drc``)
+     - 1,727.6 (sign-off)
+     - `010-top-floorplan-wire-demand <010-top-floorplan-wire-demand.rst>`_

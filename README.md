@@ -8,31 +8,33 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top level after detailed routing, run 008; run 009 placed the same cells](runs/images/smap_routed_008.png)
+![Top level after detailed routing, run 010](runs/images/smap_routed_010.png)
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
-run ends `SIGNOFF OPEN`: every check passes except the control mutants (13
-of 20 caught, bar 14), a `tool:` row in `signoff/pending`. The seven
-survivors only make a stage reload the value that it holds, and the
-project's own proof (`make mutant-proofs`) shows that none of them changes
-the tile's outputs. In run 009 `make signoff` ran in a fresh clone (commit
-bca0793) through both levels' GDS, both whole sign-off runs with
-`--record`, and the project's own checks. The top's run ends `SIGNOFF OPEN`
-with 20 checks passed (bench, coverage, mutants, equivalence, crossings, the
-grid and the rest); slack, electrical, clocks, routing, DRC, LVS, IR (VSS
-only) and levels are open, each with its figure in `signoff/pending`.
-Against run 008, the grid's M8 and M9 at half pitch and the memories' own
-M5 straps took the VDD drop from 3.34% to 1.42% (it now passes), and the
-tiles' clock-tree rule at minimum width removed its 49 DRC width markers.
-The router's leftover violations fell from 879 to 311, DRC markers from 168
-to 28 and LVS shorts from 80 to 60. Setup (-116.6 ps) and hold (-70.2 ps)
-are still open, mostly on slews and hold misses that the ECO stage's
-repairs would mend, which `make` still leaves out at the top because their
-detailed route has not been seen to finish (run 008).
+run ends `SIGNOFF OPEN` (run 010, rerun on the unchanged tile): every check
+passes except the control mutants (13 of 20 caught, bar 14), a `tool:` row in
+`signoff/pending`. The seven survivors break the tile's clock-gating rule
+(`doc/spec.rst`), which only the gated clocks show, and the sign-off bench may
+not reach inside the design. The project's own gating check (`make gating`)
+catches all seven, and its proof (`make mutant-proofs`) shows that none of
+them changes the tile's outputs.
 
-The RTL was frozen at commit 2b3ee46. It has changed once since, at commit
-a80f6ea (a copy of the core's logic reset for each tile), with its reason
-from the global-route timing report of run 006 in the commit. A change
+Run 010 (commits 319fabb to 6adb588) changed the top at the causes that run
+009 showed: the rotation's one select register became 32 kept copies in a
+written-out four-stage rotation, the slices and the two halves of the
+memory row got kept copies of their controls, the open middle of the memory
+row was widened from 90 to 130 um at a placement density of 0.55, and
+global routing keeps 30% of the north band's M2 for the cells' pins. For the
+first time the top's detailed route reached zero violations (seven passes, 1 h
+16 min; run 009 stopped at 311). The ECO stage's repairs are back in `make`;
+STATUS_LINE
+
+The RTL was frozen at commit 2b3ee46. It has changed twice since, at commit
+a80f6ea (a copy of the core's logic reset for each tile, from the
+global-route timing report of run 006) and at commit 319fabb (the
+rotation's select copies and the kept control copies, from run 009's worst
+setup and hold paths and the review findings F3 and F6), each with its
+reason in the commit. A change
 needs such a reason from a report, a review or a failing test, written in
 its commit. The die outline, derived from the routed tile, is fixed
 at 635.040 x 105.840 um (6.000:1, 67,213 um2): eight tiles of 74.196 um with
