@@ -257,3 +257,18 @@ into the stage::
 The pin lies in the slice registers beside the new hold cells. The stage now
 catches the stop, removes the wires of every net on the named cell, and runs
 the route again (at most four times); ``make`` then reran the ECO stage.
+
+Not reached in this run
+-----------------------
+
+The rerun of the ECO stage repeated the same repairs and stopped at the same
+pin in its route's third pass; the recovery removed the cell's wires
+(``eco: route attempt 1 stopped at g_tile\[4\].slice_groups\[109\]_reg``) and
+started the route again, which was still running when this record was
+written. So run 010 has no final database, GDS, extraction of the repaired
+design, sign-off run of the top, flat timing, credit-loop excerpts at the
+final stage or own checks on its final products, and its
+figures stop at the ECO stage's repairs. ``make handoff`` was not run on
+run 010. The next session takes the build folder's ECO stage up again (it
+reruns from the routed database) and then ``make signoff`` from a clean
+checkout.

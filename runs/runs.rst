@@ -143,13 +143,13 @@ at the fast corner. A dash means the stage had not been reached.
    * - 010
      - 6adb588
      - ``smap``
-     - rotation select copies and kept control copies (RTL), 130 um open middle, density 0.55, M2 reserve in the north band, repairs on the global routes and in the ECO stage; ``make`` in the main checkout's build folder
-     - -1.4 (tree), -73.9 (global routes), -116.9 (routed), FINAL_SETUP
+     - rotation select copies and kept control copies (RTL), 130 um open middle, density 0.55, M2 reserve in the north band, repairs on the global routes and in the ECO stage; ``make`` in the main checkout's build folder; ECO route still running at the end of the session
+     - -1.4 (tree), -73.9 (global routes), -116.9 (routed), +0.3 (ECO repair, route-stage parasitics)
      - -1.5 (tree), -1,242 (global routes), -840 (routed)
-     - -29.6 (tree, 840 hold cells), -123.8 (global routes), -132.4 (routed), FINAL_HOLD
+     - -29.6 (tree, 840 hold cells), -123.8 (global routes), -132.4 (routed), -31.9 (ECO repair, 3,151 hold cells)
      - 3 tracks after 30 rounds
-     - 0 router violations after 7 passes; FINAL_DRC
-     - FINAL_AREA
+     - 0 router violations after 7 passes; ECO route unfinished, no sign-off run
+     - not measured (no final database)
      - `010-top-floorplan-wire-demand <010-top-floorplan-wire-demand.rst>`_
    * - 010
      - 7a1c0c6

@@ -8,7 +8,7 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top level after detailed routing, run 010](runs/images/smap_routed_010.png)
+![Top level after the route stage of run 010 (standard cells blue, memories orange, tiles green)](runs/images/smap_routed_010.png)
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run ends `SIGNOFF OPEN` (run 010, rerun on the unchanged tile): every check
@@ -27,7 +27,15 @@ row was widened from 90 to 130 um at a placement density of 0.55, and
 global routing keeps 30% of the north band's M2 for the cells' pins. For the
 first time the top's detailed route reached zero violations (seven passes, 1 h
 16 min; run 009 stopped at 311). The ECO stage's repairs are back in `make`;
-STATUS_LINE
+on run 010's routed database they closed setup (136 slew misses mended) and
+left hold at -31.9 ps at FF after 3,151 hold cells, at the read addresses of
+the columns whose clocks come out latest. The ECO stage's detailed route
+stopped once on DRT-1231, which the stage now handles (commit e2a7429), and
+its rerun was still routing when this README was written, so run 010 has no
+final database and no sign-off run yet. The top's last sign-off run is run
+009's: `SIGNOFF OPEN`, 20 passed, with slack, electrical, clocks, routing,
+DRC, LVS, IR (VSS) and levels open, each in `signoff/pending`. Run 010's
+figures are in its record (`runs/010-top-floorplan-wire-demand.rst`).
 
 The RTL was frozen at commit 2b3ee46. It has changed twice since, at commit
 a80f6ea (a copy of the core's logic reset for each tile, from the
@@ -44,7 +52,8 @@ rounded up to the 2.16 um row step, is 105.840 um.
 ## Targets and results
 
 Each figure names its run; the records are in `runs/`, the table in
-`runs/runs.rst`. Run 009 (the top's figures below) is `make signoff` at
+`runs/runs.rst`. Run 010 is `make` at commit 6adb588 in the main checkout's
+build folder (ECO stage from commit e2a7429), not yet signed off. Run 009 (the top's sign-off figures below) is `make signoff` at
 commit bca0793 in a fresh clone, whose tile stages were built there at
 1bf7a51 with the same DEF and views. Run 008 was `make signoff` at commit
 7ac884d. Run 001 used commit 2b3ee46, run 002 commit 82849e9, run 003
@@ -60,8 +69,8 @@ extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -116.6 ps in its sign-off run, 145 endpoints, the worst through a 440 ps slew (ECO repairs left out; in run 008, apart from make, they reached -18.3 ps, estimated on the routed parasitics) | 005, 009 |
-| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top -70.2 ps in its sign-off run, 603 endpoints, and in flat timing (in run 008 the ECO repairs reached -19.2 ps apart from make) | 005, 009 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -116.6 ps in its sign-off run (run 009, 145 endpoints, through a 440 ps slew). Run 010: -73.9 ps on the global routes, -116.9 ps routed (route-stage extraction, before the ECO stage), repaired to +0.3 ps by the ECO stage on those parasitics (not yet signed off) | 005, 009, 010 |
+| Hold at FF | slack >= 0 | tile +8.7 ps in its sign-off run; top -70.2 ps in its sign-off run (run 009, 603 endpoints). Run 010: -132.4 ps routed before the ECO stage, -31.9 ps after its repairs (3,151 hold cells, route-stage parasitics) | 005, 009, 010 |
 | Credit loop | one cycle at both corners | flat timing at SS: within the loop +29.1 ps, into the credit +25.8 ps, into the issue state +37.9 ps, out of the pointer -116.6 ps (into the rotation); at FF (hold): within the loop +16.6 ps, into the credit -8.8 ps, into the pointer -10.8 ps, out of the pointer -61.5 ps | 009 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` |
@@ -71,51 +80,43 @@ extraction.
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 001 |
 | SLVT share | at most 35% at each level | tile 0.10%; top 0.45% final | 009 |
 | Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42% (passes; 3.34% in run 008), VSS 56.9% (shorts to VSS left by the route) | 002, 009 |
-| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top on M2 to M7, its `routing` check fails on the route's 311 unfinished violations | 005, 009 |
+| Routing layers | tile M1-M5, top M1-M7 | tile within M5 (sign-off `routing`); top on M2 to M7; run 009's `routing` check fails on the route's 311 unfinished violations; run 010's route stage ends with 0 violations (7 passes), its ECO route not yet finished | 005, 009, 010 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 005 |
 | Top DRC, LVS, antenna, electrical, crossings | clean | DRC 28 markers in 4 rules (141 of 704 windows), LVS 60 shorts, antenna N/A (no rules in the kit), electrical 795 slew pins and 2 capacitance pins at SS, crossings pass | 009 |
-| Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 36,865 at synthesis | 005, 001 |
+| Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 005, 010 |
 | Mutants | 26 of 30, 14 of 20 control | top 30/30 and 19/20; tile 29/30 and 13/20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`) | bench runs and proofs in CI |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage`, in CI |
 | Scan chains | 8 a tile, 9 at the top | tile: 8 chains, 1,293 flops; top: 9 chains through the tiles' chains, 18,613 flops, shifted through (`make scan-shift`) | 005, 009 |
 
 ## Open items
 
-Sign-off's open items stand in `signoff/pending` with run 009's figures
-(commit bca0793). The rest, in the order of the work:
+Sign-off's open items stand in `signoff/pending` with their figures and
+runs. The rest, in the order of the work:
 
-* The ECO stage's repairs at the top. Apart from make, on run 008's routed
-  database, they reached -18.3 ps setup and -19.2 ps hold with 1,039 hold
-  buffers and 144 design-rule buffers, and their incremental global route,
-  bounded to 5 rounds, rerouted 2,288 nets in minutes. Their detailed route
-  then left 18,310 violations after its first pass (the route stage had left
-  879), and its second pass had not ended when the session stopped. The ECO
-  route needs as many passes as the route stage, or fewer new cells, before
-  `eco_repairs` goes back to 1. In run 009 the worst setup path and the
-  electrical misses are slews that `repair_design` alone would mend (144
-  buffers in run 008's trial).
-* The router's leftover violations (311): 139 at x 200 to 250 um, 40 at x
-  250 to 300 um and 130 at x 350 to 400 um, at both ends of the open middle
-  where the crossing's nets meet the memories' corners. They carry LVS (60
-  shorts), routing, all 28 DRC markers and the VSS drop.
-* Clock arrivals across the memory row: the tree stage underestimates clock
-  wires there (in run 008 a leaf buffer in a memory pin channel took 111.7
-  ps on the global routes against 60.4 ps estimated), so branches that cross
-  the row arrive late (port skew 86.1 ps against 47.05 ps). Routing clock
-  nets from M5 up to match the estimate made the global route restart its
-  congestion rounds three times in 50 minutes (run 009), so the clock nets
-  stay on M4 and up; rebalancing on the global routes' parasitics is next.
-* Flat timing at SS: -116.6 ps, the credit loop out of its pointer into the
-  rotation (-116.6 ps), clock skew 206.7 ps; at FF, hold -70.2 ps and the
-  loop's hold into the credit (-8.8 ps) and the pointer (-10.8 ps).
-* The review of the floorplan (`doc/design_review.rst`, F1 to F3, F6): the
-  register port's ties to the point table pull the loop and the column
-  controls to the west end, and the write row spans 421 um (hold against
-  setup at the columns). Holding them in the open middle failed three times
-  in the placement tools (run 005); fixed locations are the next try.
+* The top's clock tree. The tree stage estimates each clock wire as a
+  straight M5 run, but the top's long tree nets zigzag between M4, M5 and M6
+  through the band, so the memories' feeds and the far branches come out up
+  to 152 ps later after routing than estimated (run 010's correlation table;
+  the loop's registers and the tiles' clock pins agree within 40 ps). The
+  hold misses that the ECO stage mends (3,151 hold cells in run 010) come
+  from that skew. Repeaters on the long tree nets, as the tiles' own tree
+  has, or routing the tree first, and balancing the feeds on the global
+  routes' parasitics are next.
+* Scan chains cross clock-gate branches and the ends of the open middle
+  (review finding G9): about 430 of run 010's hold misses on the global
+  routes are such shift paths. Stitching within each gate's registers is
+  next.
+* The credit loop (review findings F1, F2 and G6): on run 010's global
+  routes the worst setup path is the loop's, from `pending_valid_reg` into
+  `u_credit_loop.row[4]_reg`, with its capture clock 110 ps earlier than its
+  launch clock. Fixed locations for the loop at the centre are still to be
+  tried.
+* Release 1.0 (`make signoff` from a clean checkout at the release commit,
+  then `make handoff` on its products) is not yet made: run 010 was built in
+  the main checkout's build folder. `make handoff` and its checks pass on
+  run 009's products.
 * The tile's control mutants (13 of 20, bar 14): a `tool:` row in
-  `signoff/pending`, since the command's proof cuts out the lane instances;
-  `make mutant-proofs` stands in for it.
+  `signoff/pending`; `make gating` and `make mutant-proofs` stand in for it.
 
 ## Layout of the repository
 
@@ -142,8 +143,8 @@ because OpenROAD fills its heat maps only with its GUI built up. `make place`
 builds both levels through detailed placement, `make tile-gds` the routed
 tile, and `make signoff` every level to GDS followed by both sign-off runs and
 the project's own checks (`make own-checks`: latency, four-state simulation,
-floorplan checks, SLVT share, scan shift simulation, flat timing and the
-proofs of the tile's surviving mutants). `make handoff` writes the views
+floorplan checks, SLVT share, scan shift simulation, flat timing, the
+proofs of the tile's surviving mutants and the tile's clock-gating check). `make handoff` writes the views
 for the chip into `build/handoff` from the routed top, without rebuilding it:
 GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes, the
 tile's abstract and the reference model. It then checks the Liberty against
