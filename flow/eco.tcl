@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 load_stage_corners routed
 set block [ord::get_db_block]
 
+# Fillers go first, so that no change to the database is left pending for the resizer's
+# estimates (EST-0104).
+remove_fillers
+
 # Parasitics
 # Sign-off's own extraction is used when a sign-off run has left one for this level, else the
 # route stage's. Nothing is extracted in this session before the database is written again,
@@ -25,6 +29,14 @@ if {[dict size $corner_files] == 2} {
   set corner_files [dict create slow $out/routed.spef fast $out/routed.spef]
   puts "eco: parasitics from the route stage"
 }
+# The resizer needs an estimate of its own for the nets that its repairs change. Without one,
+# repair_design took them as wire load models, that is with no wire at all (EST-0027 in run 011).
+# Here repair_design estimates them from the placement. repair_timing switches by itself to the
+# global routes on a routed design, and those, read from a routed database, miss pins (EST-0026),
+# so that a repair_design after it stops (RSZ-0074 on the tile); the placement is therefore set
+# again before the last repair_design. The extracted parasitics then replace the estimates of
+# every routed net.
+estimate_parasitics -placement
 dict for {corner file} $corner_files {
   read_spef -corner $corner $file
 }
@@ -54,8 +66,6 @@ foreach inst [$block getInsts] {
 # Hold is held to a smaller margin than in the flow, so that a design that meets timing is left
 # as it is, with a few ps still kept for flat timing.
 set eco_hold_margin 5
-remove_fillers
-global_route -start_incremental
 # A level may leave the repairs out (eco_repairs 0), so that the stage only fills and writes the
 # final products.
 if {![info exists eco_repairs] || $eco_repairs} {
@@ -67,9 +77,19 @@ if {![info exists eco_repairs] || $eco_repairs} {
   repair_hold $eco_hold_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_hold $eco_hold_margin
+  # Slew, capacitance and fanout once more, on what the timing repairs left: in run 011 a hold
+  # delay cell came to drive two buffers 150 um apart, hold21853 (HB4xp67) at 61 fF and a 1.42 ns
+  # slew once routed, and its path ended at -774.4 ps.
+  est::set_parasitics_src placement
+  repair_design
+  report_corners eco.repaired.func
 } else {
   puts "eco: repairs left out by the level"
 }
+
+# The incremental global route opens only after the repairs, which open one of their own for
+# their estimates. The nets that the repairs changed are handed to it below.
+global_route -start_incremental
 
 # Only new and resized cells move
 set locked {}
@@ -96,9 +116,39 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # The global router follows the database's changes only from the start of its incremental
+  # route, so a pin of each net is connected again for it to route the net anew.
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
   incr touched
 }
 puts "eco: $touched nets touched"
+# Beyond eco_incremental_route_limit touched nets (default 500) every net is routed again from
+# its guide, as in the route stage. The router keeps the wires that it reads from the database
+# and then runs its first three passes over the whole block in an incremental mode that rips up
+# none of them: in run 011, with 6,239 nets touched, those passes took as long as a full route
+# (22 minutes each at 12 threads), and the route then stalled at 1,260 violations for 21 passes,
+# 595 of them on clock nets that the repairs had not touched. The route stage reached no
+# violations from its guides in seven passes. The guides of the untouched nets are the route
+# stage's own, so their wires take the same paths.
+if {![info exists eco_incremental_route_limit]} {
+  set eco_incremental_route_limit 500
+}
+if {$touched > $eco_incremental_route_limit} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: more than $eco_incremental_route_limit nets touched, so the wires of the other $cleared routed nets are removed too and every net is routed from its guide"
+}
 global_connect
 # A level may bound the incremental route's congestion rounds (eco_route_congestion_iterations):
 # on the top in run 007 it was still in maze routing after 27 minutes on one thread. What it
