@@ -228,3 +228,25 @@ at the fast corner. A dash means the stage had not been reached.
      - -
      - not measured
      - `015-top-combined-global-route <015-top-combined-global-route.rst>`_
+   * - 016
+     - 8d1a9fe (route), b2b40d0 (ECO)
+     - ``smap``
+     - route (main's flow at 8d1a9fe), then ECO stage of b2b40d0 and sign-off run on its GDS
+     - -88.5 (routed), -39.0 (sign-off)
+     - -131.4 (routed), -69.3 (after the ECO stage)
+     - -32.9 (routed), -4.5 (sign-off)
+     - none (run 015)
+     - 0 router violations after both routes; sign-off DRC passes, 125 nets open (routing, LVS)
+     - 38,042 (58%, routed), 38,096 (58%, ECO repairs)
+     - `016-top-routed-eco-estimates <016-top-routed-eco-estimates.rst>`_
+   * - 017
+     - b2b40d0 and a change not in main
+     - ``smap``
+     - global route (memory feeds aimed at their data neighbours)
+     - -71.0 (global routes)
+     - -450.7 (global routes)
+     - -9.9 (global routes)
+     - none after the changed nets' route
+     - -
+     - not measured
+     - `017-top-memory-feeds-neighbours <017-top-memory-feeds-neighbours.rst>`_

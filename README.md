@@ -57,10 +57,10 @@ Known limits of release 1.0:
 
 ## After release 1.0
 
-The commits after 64ec343 change the top's global route stage and its scan
-chains. Each change was judged on the global routes from the tree stage of
-64ec343, and none of them has been through a detailed route, so main is not
-the release and its top is untested at full size:
+The commits after 64ec343 change the top's global route stage, its scan
+chains and the ECO stage of both levels. Main is not the release. Runs 012
+to 015 judged the first changes on the global routes, and run 016 took them
+through the detailed route and the new ECO stage:
 
 * Run 012: the clock nets are routed first and hold their tracks while the
   signals route. The memories' clock feeds then arrive within about 20 ps
@@ -79,6 +79,24 @@ the release and its top is untested at full size:
   setup at SS -46.3 ps and hold at FF -9.9 ps (run 010: -73.9 and -123.8).
   The worst paths left run from the credit loop's rows into the east
   columns' read addresses, whose clocks arrive 86 ps before the loop's.
+* Run 016 took run 015's build through the detailed route: no violation
+  after ten passes (2 h 32 min at 12 threads), setup -88.5 ps at SS and
+  hold -32.9 ps at FF routed (release 1.0: -116.9 and -132.4 ps, run 011).
+  Its ECO stage is commit b2b40d0's, which estimates the nets that its
+  repairs change from the placement instead of taking them as wire load
+  models, repairs slew once more after the hold repair, hands the changed
+  nets to the incremental global route, and routes the block from its
+  guides when more than 500 nets change. Its repairs reached 0.0 ps setup
+  and no hold miss on their estimates with 440 hold cells (run 011: 3,151
+  cells, hold left at -31.9 ps). The stage's route from the guides reached
+  no violation in 13 passes, and its sign-off run gives setup -39.0 ps at
+  SS (2 endpoints), hold -4.5 ps at FF (1 endpoint), port skew 58.0 ps and
+  DRC passing, but 125 nets open: nets that the repairs created got no
+  global route, because b2b40d0 opens the incremental global route only
+  after the repairs. That is the next fix (run 016's record).
+* Run 017 aimed each memory's clock feed at the registers that it exchanges
+  data with. It made setup on the global routes worse (-71.0 against
+  -46.3 ps) and is not in main.
 
 ## Targets and results
 
@@ -88,8 +106,8 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Run 015: -46.3 ps on the global routes | tile 011, 64ec343; top 011, 64ec343; 015, 8d1a9fe |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Run 015: -9.9 ps on the global routes | 011, 64ec343; 015, 8d1a9fe |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint) | 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
 | Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages | 011, 64ec343 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
@@ -102,7 +120,7 @@ parasitics, "global routes" from the global router's, not extraction.
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
 | Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass | 011, 64ec343 |
-| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins) | 011, 64ec343 |
+| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016 | 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
 | Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 011, 64ec343 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`) | 011, 64ec343 |
@@ -114,16 +132,25 @@ parasitics, "global routes" from the global router's, not extraction.
 Sign-off's open items stand in `signoff/pending` with their figures and
 runs. The rest, in the order of the work:
 
-* The ECO stage's route. After DRT-1231 its second attempt routed from
-  scratch and stalled at 1,260 violations, which turned the repaired timing
-  into -774.4 ps. The route's recovery must keep the first attempt's wires,
-  and the hold cells that drive long nets must be sized or placed by their
-  loads. Run 015's hold on the global routes (-9.9 ps) should leave the
-  stage far fewer hold cells to add.
+* The ECO stage's new nets. In run 016 the 125 nets that the repairs
+  created before the incremental global route opened were left without a
+  guide, and the detailed router left them unrouted without counting a
+  violation: the routing, LVS and parasitics checks fail on them. The
+  incremental route must open before the repairs again, or the stage must
+  fail on a routable net without a guide. The rest of run 016's ECO stage
+  (estimates from the placement, slew repaired last, a route from the
+  guides) closed its router violations and cut setup and hold to -39.0 and
+  -4.5 ps.
+* The VSS drop (56.4% in run 016, with no router violation and DRC
+  passing) has its cause in the VSS grid near (167.0, 44.8) um, not in
+  shorts; not traced.
 * The top's clock tree. Run 012 routes the clock nets
   first; the memories' feeds of the east columns still arrive about 86 ps
   before the credit loop's registers (run 015), and port skew and clock slew
-  are open.
+  are open. Run 017's per-memory goals did not help; the feeds need finer
+  steps than the tree's nets give. On run 016's routes the rotation and
+  carry registers' branches are 180 ps apart, which sets the worst hold
+  path.
 * The credit loop's paths into the memories. In run 011's flat timing the
   loop itself closes at both corners, and the pointer's paths into the read
   addresses fail at -517.6 ps at SS and -32.0 ps at FF.
