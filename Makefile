@@ -111,11 +111,21 @@ build/$(2)/routed.stamp: build/$(2)/grouted.odb flow/route.tcl $(FLOW_STAGE) flo
 build/$(2)/routed.odb: build/$(2)/routed.stamp
 	$$(call openroad_stage,$(2),route,routed)
 
-# The ECO stage rewrites the final products even when it finds nothing to repair.
+# The ECO stage rewrites the final products even when it finds nothing to repair. Its first round
+# asks for a second (the file eco_round2) when its own extraction still shows a miss; the first
+# round's products are then kept as eco1.*.
 build/$(2)/final.stamp: build/$(2)/routed.odb flow/eco.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
 	$$(stamp)
 build/$(2)/final.odb: build/$(2)/final.stamp
 	$$(call openroad_stage,$(2),eco,final)
+	@if [ -f build/$(2)/eco_round2 ]; then \
+	  for kind in odb def v sdc spef; do cp build/$(2)/final.$$$$kind build/$(2)/eco1.$$$$kind; done; \
+	  cp build/$(2)/logs/final.log build/$(2)/logs/final.1.log; \
+	  echo "ECO round 2 after: `cat build/$(2)/eco_round2`"; \
+	  ECO_ROUND=2 LEVEL=$(2) OUT=build/$(2) $(TIME) openroad -exit -no_init -threads $(THREADS) flow/eco.tcl \
+	    > build/$(2)/logs/final.2.log 2>&1 || { tail -20 build/$(2)/logs/final.2.log; exit 1; }; \
+	  tail -1 build/$(2)/logs/final.2.log; \
+	fi
 build/$(2)/final.def build/$(2)/final.v: build/$(2)/final.odb
 
 build/$(2)/final.gds: build/$(2)/final.def flow/gds.py $(5)

@@ -1,34 +1,96 @@
 # ECO round on the routed database, then the final products
+# The stage runs once on the routed database (ECO_ROUND 1). When that round's own extraction
+# still shows a setup or hold miss, make runs it once more (ECO_ROUND 2) on the final database
+# with those parasitics, since the repairs of the first round estimate the nets that they change
+# from the placement: in run 016 its repairs ended at 0.0 ps setup and no hold miss on those
+# estimates, and at -39.0 ps setup and -4.5 ps hold once routed and extracted.
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage_corners routed
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set input_stage routed
+  set tag eco
+} elseif {$eco_round == 2} {
+  set input_stage final
+  set tag eco2
+} else {
+  error "eco: no round $eco_round"
+}
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+file delete $out/eco_round2
+load_stage_corners $input_stage
 set block [ord::get_db_block]
+puts "eco: round $eco_round on the $input_stage database"
+
+# Nets that the detailed router would leave open
+# The detailed router routes a net only from its wires or its global-route guides, and counts no
+# violation for a net that has neither: in run 016, 125 nets that this stage's repairs had made
+# reached sign-off open. With "guides" as what is asked, a net passes with a wire or a guide; with
+# "wires", only with a wire.
+proc unrouted_nets {block what} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isConnectedByAbutment]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {$what eq "guides" && [llength [$net getGuides]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+proc fail_on_unrouted {block what when} {
+  set nets [unrouted_nets $block $what]
+  if {[llength $nets]} {
+    set names [lmap net [lrange $nets 0 9] {$net getName}]
+    error "eco: [llength $nets] nets with two or more pins have no [expr {$what eq "guides" ? "wire or guide" : "wire"}] $when, among them $names"
+  }
+  puts "eco: every net with two or more pins has a [expr {$what eq "guides" ? "wire or guide" : "wire"}] $when"
+}
+
+# A net made anew
+# The incremental global route routes a net that was made after it opened, or whose pins moved
+# on its grid since then. A net whose cell was added or resized before it opened and did not move
+# is left as it was, without a guide if it had none (rerouting 0 of 125 such nets when their pins
+# were only connected again, in a session on run 016's final database; all 125 once made anew).
+# Each changed net is therefore made anew under the same name, with its pins, type and rules.
+proc renew_net {net} {
+  set block [$net getBlock]
+  set name [$net getName]
+  $net rename "${name}__eco_renewed"
+  set new [odb::dbNet_create $block $name]
+  $new setSigType [$net getSigType]
+  $new setWireType [$net getWireType]
+  if {[$net isDoNotTouch]} {
+    $new setDoNotTouch 1
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $new setNonDefaultRule $rule
+  }
+  foreach iterm [$net getITerms] {
+    $iterm connect $new
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $net
+  return $new
+}
 
 # Fillers go first, so that no change to the database is left pending for the resizer's
 # estimates (EST-0104).
 remove_fillers
 
 # Parasitics
-# Sign-off's own extraction is used when a sign-off run has left one for this level, else the
-# route stage's. Nothing is extracted in this session before the database is written again,
-# because extraction drops the router's patches.
-set signoff_parasitics build/signoff/$design/parasitics
-set corner_files {}
-foreach {corner names} {slow {SS slow} fast {FF fast}} {
-  foreach name $names {
-    set file $signoff_parasitics/$name.spef
-    if {[file exists $file] && [file mtime $file] > [file mtime $out/routed.odb]} {
-      dict set corner_files $corner $file
-      break
-    }
-  }
-}
-if {[dict size $corner_files] == 2} {
-  puts "eco: parasitics from sign-off, [dict values $corner_files]"
-} else {
-  set corner_files [dict create slow $out/routed.spef fast $out/routed.spef]
-  puts "eco: parasitics from the route stage"
-}
+# The first round reads the route stage's extraction, and the second the first round's. Nothing
+# is extracted in this session before the database is written again, because extraction drops
+# the router's patches. Sign-off's extraction is not read: it is made from the final database,
+# whose nets differ from the routed one's wherever this stage changed them.
+set spef $out/$input_stage.spef
+set corner_files [dict create slow $spef fast $spef]
+puts "eco: parasitics from $spef"
 # The resizer needs an estimate of its own for the nets that its repairs change. Without one,
 # repair_design took them as wire load models, that is with no wire at all (EST-0027 in run 011).
 # Here repair_design estimates them from the placement. repair_timing switches by itself to the
@@ -40,7 +102,7 @@ estimate_parasitics -placement
 dict for {corner file} $corner_files {
   read_spef -corner $corner $file
 }
-report_corners eco.before.func
+report_corners $tag.before.func
 
 # Pins of each net, to find the nets that the repair touches
 proc net_pins {} {
@@ -82,7 +144,7 @@ if {![info exists eco_repairs] || $eco_repairs} {
   # slew once routed, and its path ended at -774.4 ps.
   est::set_parasitics_src placement
   repair_design
-  report_corners eco.repaired.func
+  report_corners $tag.repaired.func
 } else {
   puts "eco: repairs left out by the level"
 }
@@ -106,26 +168,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of the touched nets are removed, so the router connects them afresh.
+# Wires of the touched nets are removed, and each is made anew, so that the global router routes
+# it afresh.
 set pins_after [net_pins]
-set touched 0
+set touched_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+  lappend touched_nets $net
+}
+foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  # The global router follows the database's changes only from the start of its incremental
-  # route, so a pin of each net is connected again for it to route the net anew.
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr touched
+  renew_net $net
 }
+set touched [llength $touched_nets]
 puts "eco: $touched nets touched"
 # Beyond eco_incremental_route_limit touched nets (default 500) every net is routed again from
 # its guide, as in the route stage. The router keeps the wires that it reads from the database
@@ -158,6 +217,7 @@ if {[info exists eco_route_congestion_iterations]} {
 } else {
   global_route -end_incremental
 }
+fail_on_unrouted $block guides "after the global route"
 
 # A level may end this route after a number of passes (eco_route_end_iteration), or else after
 # as many as its route stage allows.
@@ -198,6 +258,8 @@ if {$touched > 0} {
   }
 }
 
+fail_on_unrouted $block wires "after the detailed route"
+
 # Fill
 # Rows keep the threshold voltage of the cells on them, so every flavour's filler is offered.
 filler_placement [concat {*}[lmap vt $vt_list {lmap name $fill_cells {format %s_ASAP7_75t_%s $name [vt_tag $vt]}}]]
@@ -214,3 +276,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
 report_corners final.func
+
+# A second round
+# The first round asks for the second when its extraction still shows a miss at either corner, and
+# only where the level repairs at all.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set slacks [format "setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+if {$eco_round < $eco_rounds && (![info exists eco_repairs] || $eco_repairs) &&
+    ($setup_slack < 0 || $hold_slack < 0)} {
+  file copy -force $out/reports/final.func.timing.rpt $out/reports/eco1.final.func.timing.rpt
+  set stream [open $out/eco_round2 w]
+  puts $stream $slacks
+  close $stream
+  puts "eco: round $eco_round ends at $slacks, so a second round follows"
+} else {
+  puts "eco: round $eco_round ends at $slacks"
+}

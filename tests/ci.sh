@@ -41,6 +41,7 @@ step "tile early" signoff run signoff/smap_tile.toml --early build/smap_tile/pla
 step "top early" signoff run signoff/smap.toml --early build/smap/synth.v -j "$threads"
 step "four-state" sh tests/fourstate/run.sh
 step "route overflow gate" tclsh tests/route/overflow_gate.tcl
+step "ECO unrouted-net check" tclsh tests/route/unrouted_gate.tcl
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
