@@ -34,6 +34,12 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 # Tiles: their M5 supply straps meet the M6 straps above them
+# The rows start one halo above the tiles, so the first row's VSS rail (y 44.82 um) lay exactly on
+# the halo's north edge, where the top's M5 straps ended, and got no via down from them: it met
+# the grid only at six straps that pass in the channels, 157 um apart, and sign-off read a 56.4%
+# drop at its middle (run 016). The grid's halo on the tiles' north side is one row smaller than
+# the rows' keep-out, so the straps reach past that rail: on run 016's floorplan the rail then
+# meets 118 straps, and the grid probe on its placement reads 0.57 mV on the rail for 5.94 mV.
 define_pdn_grid -name tiles -macro -cells smap_tile -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_halo $macro_halo [expr {$macro_halo - 0.27}]]
 add_pdn_connect -grid tiles -layers {M5 M6}

@@ -1,5 +1,6 @@
 # Static drop of the top's grid on a placed database, before routing
 # Usage: LEVEL=smap OUT=build/smap THREADS=1 openroad -exit -no_init tests/ir/grid_probe.tcl
+# NET names the supply to analyse (VDD, the default, or VSS).
 # GRID_SCRIPT rebuilds the grid from another script first. SCALE_LAYER (a metal or cut layer, or
 # "vias") divides that layer's resistance by 100, to show its share of the drop.
 source flow/common.tcl
@@ -44,5 +45,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set_pdnsim_net_voltage -net VDD -voltage 0.7
-analyze_power_grid -net VDD -voltage_file $out/reports/grid_probe.VDD.csv
+set net [expr {[info exists ::env(NET)] ? $::env(NET) : "VDD"}]
+set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VSS" ? 0.0 : 0.7}]
+analyze_power_grid -net $net -voltage_file $out/reports/grid_probe.$net.csv
