@@ -626,7 +626,108 @@ proc tune_tile_tree {root_name reference} {
   }
 }
 
+# Wide leaves
+# The tree builder clustered the top's free registers, 277 of them spread along the whole die, in
+# groups of 20 whatever their spread: leaves of run 016 reached 181 um (clknet_leaf_14_clk_regs,
+# driven from x 36 um with sinks out to x 183 um), and sign-off read clock slews up to 202.8 ps at
+# TT on them (146 pins over 60 ps). Letting the builder choose the clusters itself gave leaves of
+# at most 116 um but a register tree 160 ps later than the clock gates' (setup -144.9 ps on the
+# global routes, against -46.3). Instead each leaf wider than clock_leaf_span (half-perimeter of
+# its sinks) is cut in two along its longer side, again until every part fits, and each part but
+# the one nearest the leaf buffer gets a copy of that buffer at its centre, fed from the same net,
+# so that every sink stays at the tree's depth. On run 016's placement (run 019) this added 48
+# buffers on 23 leaves, and on the global routes the registers' clock pins over 80 ps of slew at
+# SS went from 137 to 13 (worst 272.4 to 103.1 ps), for setup -56.5 ps against -46.3 and hold at
+# SS -16.9 ps against +4.3 (pending_init into the credit loop, clocked 162 ps apart), both left
+# to the ECO stage; not yet routed.
+set clock_leaf_span 60.0
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}] \
+    [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+}
+proc split_sinks {iterms} {
+  lassign [sink_span $iterms] dx dy
+  if {$dx + $dy <= $::clock_leaf_span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+}
+proc split_wide_leaves {} {
+  set added 0
+  set leaves 0
+  set widest 0.0
+  foreach net [$::block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver [output_iterm_of_net $net]
+    if {$driver eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    lassign [sink_span $sinks] dx dy
+    set widest [expr {max($widest, $dx + $dy)}]
+    if {$dx + $dy <= $::clock_leaf_span} continue
+    incr leaves
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] bx by
+    # The part nearest the leaf buffer stays on it.
+    set parts [split_sinks $sinks]
+    set best ""
+    set best_distance ""
+    foreach part $parts {
+      lassign [sink_span $part] pdx pdy cx cy
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $part
+        set best_distance $distance
+      }
+    }
+    foreach part $parts {
+      if {$part eq $best} continue
+      lassign [sink_span $part] pdx pdy cx cy
+      set index [incr ::clock_split_index]
+      set copy [odb::dbInst_create $::block [$buffer getMaster] clkleaf_split_$index]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      set out [odb::dbNet_create $::block clknet_leaf_split_$index]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [output_iterm $copy] connect $out
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr added
+    }
+  }
+  global_connect
+  puts [format "clock leaves: %d wider than %.0f um (widest %.1f um), %d buffers added" \
+    $leaves $::clock_leaf_span $widest $added]
+}
+set clock_split_index 0
+
 proc feed_block_clocks {detached} {
+  split_wide_leaves
   set ::clock_tree_built 1
   read_constraints func
   estimate_parasitics -placement
