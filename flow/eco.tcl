@@ -229,8 +229,13 @@ if {$touched > 0} {
     lappend route_options -droute_end_iter $route_end_iteration
   }
   # The router can stop with DRT-1231 on a pin that has lost its access points beside new cells
-  # (run 010, a slice register's D pin). The wires of every net on that pin's cell are then
-  # removed and the route is run again, a few times at most.
+  # (run 010, a slice register's D pin). In a route from the guides, the wires of every net on the
+  # cells of all the pins that it names are then removed and the route is run again, a few times
+  # at most. In a route that keeps the other nets' wires, every net is routed from its guide
+  # instead: in run 018's second round (112 nets touched) the router stopped three times on scan
+  # enable pins beside new hold cells, and after the named cells' nets had been cleared each
+  # time, its fourth start kept 2,280 violations from its fourth pass to its last.
+  set from_guides [expr {$touched > $eco_incremental_route_limit}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_options} message]
@@ -238,23 +243,40 @@ if {$touched > 0} {
     if {!$failed} {
       break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
+    set inst_names [lsort -unique [lmap {match name} \
+      [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $route_log] {set name}]]
+    if {$attempt >= 4 || ![llength $inst_names]} {
       error $message
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {!$from_guides} {
+      set cleared 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      set from_guides 1
+      puts "eco: route attempt $attempt stopped at [join $inst_names {, }] ($message); the wires of all $cleared routed nets removed, to route every net from its guide"
+      fail_on_unrouted $block guides "before the route from the guides"
+      continue
     }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name after $message"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach inst_name $inst_names {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name after $message"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
-    puts "eco: route attempt $attempt stopped at $inst_name ($message); its nets' wires removed"
+    puts "eco: route attempt $attempt stopped at [join $inst_names {, }] ($message); their nets' wires removed"
   }
 }
 
