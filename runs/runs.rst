@@ -250,3 +250,25 @@ at the fast corner. A dash means the stage had not been reached.
      - -
      - not measured
      - `017-top-memory-feeds-neighbours <017-top-memory-feeds-neighbours.rst>`_
+   * - 018
+     - 8d1a9fe (route), 1ca85e8 (ECO)
+     - ``smap``
+     - ECO stage, first round and second round's route (run 016's routed top)
+     - -88.5 (routed), -42.3 (first round, own extraction)
+     - -131.4 (routed), -64.7 (first round)
+     - -32.9 (routed), +1.5 (first round)
+     - none (run 015)
+     - first round: 1 router violation (short, M4) at the pass limit; every net with two or more pins has a wire
+     - not measured
+     - `018-top-eco-new-nets-two-rounds <018-top-eco-new-nets-two-rounds.rst>`_
+   * - 019
+     - 03212fc, d76fdc9 (reverted in c83436c)
+     - ``smap``
+     - power grid stage and grid probe; tree and global route stages (tree variants on run 016's placement, and fresh builds of d76fdc9 and c83436c)
+     - -46.3 (run 015), -56.5 (leaf split), -76.1 (split and new grid), -68.8 (new grid only), global routes
+     - -364.3, -466.0, -709.7, -827.5
+     - -9.9, -52.1, -52.1, -9.9
+     - 4, 1, 4 and 0 tracks after 30 rounds
+     - -
+     - not measured
+     - `019-top-grid-rail-and-clock-leaves <019-top-grid-rail-and-clock-leaves.rst>`_

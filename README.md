@@ -97,6 +97,29 @@ through the detailed route and the new ECO stage:
 * Run 017 aimed each memory's clock feed at the registers that it exchanges
   data with. It made setup on the global routes worse (-71.0 against
   -46.3 ps) and is not in main.
+* Run 018 took run 016's routed top through the ECO stage of commit
+  1ca85e8, which makes every changed net anew so that the incremental
+  global route routes it (b2b40d0's reconnection made it route none of the
+  125 new nets of run 016), stops on any net left without guide or wire,
+  and runs a second round on the first round's own extraction when a miss
+  is left. In the first round all 996 touched nets got guides and wires;
+  its route ended at the pass limit with one short (VSS against a clock
+  root net on M4), and its extraction gave setup -42.3 ps at SS and hold
+  +1.5 ps at FF. The second round (112 nets touched) is recorded in run
+  018's record with what it reached.
+* Run 019 traced the VSS drop to one rail: the bottom VSS rail of the first
+  row above the tiles (y 44.82 um) met the grid only at six straps 157 um
+  apart, because the top's M5 straps ended on the tiles' grid halo, on the
+  same line. Commit 03212fc makes that halo one row smaller on the tiles'
+  north side: the rail then meets 118 straps, and the grid probe on the
+  rail reads 0.82 mV on the new build's own placement (5.94 mV before).
+  It also traced the clock slew misses to wide leaves of the free register
+  tree (20 sinks over up to 181 um); splitting them cut the slew misses on
+  the global routes from 137 to 13 pins but unbalanced the tree (setup
+  -76.1 ps and hold -52.1 ps on the global routes), so that change was
+  reverted. A fresh build of main's top through the global route stage
+  (pdn change only) gives setup -68.8 ps at SS and hold -9.9 ps at FF on the
+  global routes, no track over capacity; it has not been detail-routed.
 
 ## Targets and results
 
@@ -106,8 +129,8 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint) | 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); -42.3 ps after run 018's first ECO round (own extraction, no sign-off run) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +1.5 ps after run 018's first ECO round (own extraction) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
 | Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages | 011, 64ec343 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
@@ -116,7 +139,7 @@ parasitics, "global routes" from the global router's, not extraction.
 | Outline | 6:1 | 635.040 x 105.840 um (6.000), fixed | 011, 64ec343 |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 011, 64ec343 |
 | SLVT share | at most 35% at each level | tile 0.10%; top 0.73% (415 of 56,753 cells) | 011, 64ec343 |
-| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (follows the shorts that the ECO stage's route left) | 011, 64ec343 |
+| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (release 1.0). Main: VSS 56.4% in run 016, on one rail above the tiles with six connections; the grid of 03212fc gives it 118 (run 019, grid probe only) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 019, 03212fc |
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
 | Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass | 011, 64ec343 |
@@ -132,25 +155,31 @@ parasitics, "global routes" from the global router's, not extraction.
 Sign-off's open items stand in `signoff/pending` with their figures and
 runs. The rest, in the order of the work:
 
-* The ECO stage's new nets. In run 016 the 125 nets that the repairs
-  created before the incremental global route opened were left without a
-  guide, and the detailed router left them unrouted without counting a
-  violation: the routing, LVS and parasitics checks fail on them. The
-  incremental route must open before the repairs again, or the stage must
-  fail on a routable net without a guide. The rest of run 016's ECO stage
-  (estimates from the placement, slew repaired last, a route from the
-  guides) closed its router violations and cut setup and hold to -39.0 and
-  -4.5 ps.
-* The VSS drop (56.4% in run 016, with no router violation and DRC
-  passing) has its cause in the VSS grid near (167.0, 44.8) um, not in
-  shorts; not traced.
-* The top's clock tree. Run 012 routes the clock nets
-  first; the memories' feeds of the east columns still arrive about 86 ps
-  before the credit loop's registers (run 015), and port skew and clock slew
-  are open. Run 017's per-memory goals did not help; the feeds need finer
-  steps than the tree's nets give. On run 016's routes the rotation and
-  carry registers' branches are 180 ps apart, which sets the worst hold
-  path.
+* The ECO stage. Commit 1ca85e8 routes the nets that the repairs make
+  (run 018: every net with two or more pins had a wire), but run 018's
+  first-round route ended at its pass limit with one short on M4 (VSS
+  against `clknet_0_u_rotate.g_register[0].gated_clk`), and its repairs'
+  placement estimates still read 42 ps better than the extraction after
+  route (0.0 against -42.3 ps at SS), which the second round is there to
+  close. In the second round the router stopped three times on scan enable
+  pins beside new cells (DRT-1231); the stage now clears the nets of the
+  cells beside new and resized ones before an incremental route and takes
+  every pin that the router names at once (not yet run on the top). Its last
+  `repair_design` reports slew misses as repaired with no cell changed
+  (44 and 36 in run 018's two rounds; not traced).
+* The VSS drop: cause found (run 019, one rail above the tiles with six
+  connections) and fixed in the grid (commit 03212fc), judged with the
+  grid probe only; no routed top has the new grid.
+* The top's clock tree. Run 012 routes the clock nets first; the memories'
+  feeds of the east columns still arrive about 86 ps before the credit
+  loop's registers (run 015), and port skew and clock slew are open. The
+  clock slew misses sit on wide leaves of the free register tree (run 019:
+  24 of 150 leaves span more than 60 um, one 181 um with 20 sinks); a split
+  of those leaves cut the misses on the global routes from 137 to 13 but
+  moved arrivals enough to cost 10 ps of setup and 42 ps of hold at FF there, and
+  was reverted. Run 017's per-memory goals did not help. On run 016's
+  routes the rotation and carry registers' branches are 180 ps apart,
+  which sets the worst hold path.
 * The credit loop's paths into the memories. In run 011's flat timing the
   loop itself closes at both corners, and the pointer's paths into the read
   addresses fail at -517.6 ps at SS and -32.0 ps at FF.
