@@ -152,3 +152,58 @@ keeps the other nets' wires, with the nets of three registers' cells
 cleared, among them the scan enable nets. Commit 9c5103b therefore routes
 the whole block from its guides when that kind of route stops on a pin
 without access point, as the first round did. It has not run yet.
+
+Sign-off of the second round's database
+---------------------------------------
+
+``make build/smap/final.gds`` and then ``signoff run signoff/smap.toml -j 14
+--only placement,frozen,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+--out build/signoff/smap.018`` in the same clone (1,287 s). DRC was left out,
+since the router had reported 2,280 violations, and so were the RTL,
+bench, mutant, equivalence, levels and record checks, which this database
+does not change; the run is no sign-off (SIGNOFF FAIL, 11 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 016 (sign-off)
+     - Run 018, second round (sign-off)
+   * - slack
+     - open: setup -39.0 ps at SS, hold -4.5 ps at FF
+     - every item passes: setup +0.0 ps at SS (``g_tile[5].slice_row[0]_reg``
+       to ``scan_lockup_85``), hold +22.3 ps at SS and +5.0 ps at FF
+       (``beat_data[334]_reg`` to column 5's ``wdata_in[14]``); the check
+       fails only on the ``smap:slack`` row of ``signoff/pending``, under
+       which nothing fails
+   * - routing, LVS, parasitics
+     - fail (125 open nets)
+     - pass
+   * - electrical
+     - 117 slew pins at SS, worst 523.7 ps
+     - 94 slew pins at SS, worst 524.7 ps (``u_window.g_chunk[15].u_gate.u_icg/SE``)
+   * - clocks
+     - port skew 58.0 ps, clock slew 202.8 ps at TT (146 pins)
+     - port skew 59.1 ps (``u_regs.setting[2]_reg``, 1 of 1,049), clock slew
+       208.6 ps at TT (142 pins)
+   * - ir
+     - VSS 56.4%
+     - VSS 56.5% (run 016's grid; cause and fix in run 019)
+   * - power
+     - 170.7 mW
+     - 170.73 mW
+
+Of the 94 slew pins at SS, 41 are scan enable pins. The worst, the window
+clock gates' SE pins, hang on ``net15012``, a 57-load branch of the scan
+enable tree driven by ``load_slew15023`` (BUFx16f) at (334.7, 89.6) um and
+reaching x = 399.0 um. In mode ``func`` the scan enable is held by case
+analysis, so the flow's ``repair_design`` may leave that net alone; this
+fits the last ``repair_design`` of each round reporting misses as repaired
+with no cell changed, but was not proved. Most of the others are inverters
+that drive a tile input pin alone over a long wire (``_34265_`` on
+``g_tile[7].slice_thirteen``, ``_38321_`` on ``g_tile[0].slice_groups[5]``),
+on nets that the second round's stalled route crosses.
+
+So the two rounds close setup and hold at sign-off, at both corners and in
+both modes, on a database whose route did not converge. The next run of the
+stage (commit 9c5103b) routes that second round from the guides.

@@ -253,12 +253,12 @@ at the fast corner. A dash means the stage had not been reached.
    * - 018
      - 8d1a9fe (route), 1ca85e8 (ECO)
      - ``smap``
-     - ECO stage, first round and second round's route (run 016's routed top)
-     - -88.5 (routed), -42.3 (first round, own extraction)
-     - -131.4 (routed), -64.7 (first round)
-     - -32.9 (routed), +1.5 (first round)
+     - ECO stage, both rounds (run 016's routed top), sign-off run without DRC
+     - -88.5 (routed), -42.3 (first round, own extraction), +0.0 (second round, sign-off)
+     - -131.4 (routed), -64.7 (first round), 0 (sign-off)
+     - -32.9 (routed), +1.5 (first round), +5.0 (sign-off)
      - none (run 015)
-     - first round: 1 router violation (short, M4) at the pass limit; every net with two or more pins has a wire
+     - router violations: 1 after the first round, 2,280 after the second; sign-off DRC not run; routing and LVS pass
      - not measured
      - `018-top-eco-new-nets-two-rounds <018-top-eco-new-nets-two-rounds.rst>`_
    * - 019

@@ -105,8 +105,12 @@ through the detailed route and the new ECO stage:
   is left. In the first round all 996 touched nets got guides and wires;
   its route ended at the pass limit with one short (VSS against a clock
   root net on M4), and its extraction gave setup -42.3 ps at SS and hold
-  +1.5 ps at FF. The second round (112 nets touched) is recorded in run
-  018's record with what it reached.
+  +1.5 ps at FF. The second round (112 nets touched) repaired on that
+  extraction, and sign-off's slack check passes every item on its database
+  (setup +0.0 ps at SS, hold +5.0 ps at FF), with routing, LVS and
+  parasitics passing too; but its route, restarted three times after
+  DRT-1231 with other wires kept, kept 2,280 violations, so DRC was not
+  run. Commit 9c5103b routes such a round from the guides instead.
 * Run 019 traced the VSS drop to one rail: the bottom VSS rail of the first
   row above the tiles (y 44.82 um) met the grid only at six straps 157 um
   apart, because the top's M5 straps ended on the tiles' grid halo, on the
@@ -129,8 +133,8 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); -42.3 ps after run 018's first ECO round (own extraction, no sign-off run) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +1.5 ps after run 018's first ECO round (own extraction) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
 | Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages | 011, 64ec343 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
@@ -142,8 +146,8 @@ parasitics, "global routes" from the global router's, not extraction.
 | Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (release 1.0). Main: VSS 56.4% in run 016, on one rail above the tiles with six connections; the grid of 03212fc gives it 118 (run 019, grid probe only) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 019, 03212fc |
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass | 011, 64ec343 |
-| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016 | 011, 64ec343; 016, 8d1a9fe and b2b40d0 |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run) | 011, 64ec343; 018 |
+| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018 | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018 |
 | Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 011, 64ec343 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`) | 011, 64ec343 |
@@ -156,17 +160,21 @@ Sign-off's open items stand in `signoff/pending` with their figures and
 runs. The rest, in the order of the work:
 
 * The ECO stage. Commit 1ca85e8 routes the nets that the repairs make
-  (run 018: every net with two or more pins had a wire), but run 018's
-  first-round route ended at its pass limit with one short on M4 (VSS
-  against `clknet_0_u_rotate.g_register[0].gated_clk`), and its repairs'
-  placement estimates still read 42 ps better than the extraction after
-  route (0.0 against -42.3 ps at SS), which the second round is there to
-  close. In the second round the router stopped three times on scan enable
-  pins beside new cells (DRT-1231); the stage now clears the nets of the
-  cells beside new and resized ones before an incremental route and takes
-  every pin that the router names at once (not yet run on the top). Its last
-  `repair_design` reports slew misses as repaired with no cell changed
-  (44 and 36 in run 018's two rounds; not traced).
+  (run 018: every net with two or more pins had a wire), and its second
+  round closed setup and hold at sign-off on run 016's routes. Open: the
+  first round's route from the guides ended at its pass limit with one
+  short on M4 (VSS against `clknet_0_u_rotate.g_register[0].gated_clk`),
+  and the second round's route, which kept the other wires and was started
+  again after each of three DRT-1231 stops, kept 2,280 violations. Commit
+  9c5103b routes such a round from the guides after such a stop (not yet
+  run on the top; a route from the guides took 2 h 45 min at 14 threads).
+  The last `repair_design` of each round reports slew misses as repaired
+  with no cell changed (44 and 36 in run 018; not traced).
+* Electrical: 94 slew pins at SS in run 018's sign-off run, 41 of them scan
+  enable pins on a branch of the scan enable tree (worst the window clock
+  gates' SE pins, 524.7 ps), which the flow's repairs, run with the scan
+  enable held by case analysis, may leave alone (not proved); most others
+  are inverters that drive a tile input alone over a long wire.
 * The VSS drop: cause found (run 019, one rail above the tiles with six
   connections) and fixed in the grid (commit 03212fc), judged with the
   grid probe only; no routed top has the new grid.
