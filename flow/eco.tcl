@@ -128,10 +128,21 @@ foreach inst [$block getInsts] {
 # Hold is held to a smaller margin than in the flow, so that a design that meets timing is left
 # as it is, with a few ps still kept for flat timing.
 set eco_hold_margin 5
+# Slew, capacitance and fanout are repaired with the scan controls free, as hold is (flow/common.tcl):
+# held at 0 by case analysis, the scan enable tree's nets are constant, and the resizer counts
+# their misses as repaired without changing a cell. On run 018's second-round database it found
+# 37 misses and changed nothing, the window clock gates' SE pins staying at 526 ps; with the
+# controls free it found 40, buffered the scan enable branch, and those pins came to 142 ps.
+proc repair_design_scan_free {} {
+  set test_controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  repair_design
+  set_case_analysis 0 $test_controls
+}
 # A level may leave the repairs out (eco_repairs 0), so that the stage only fills and writes the
 # final products.
 if {![info exists eco_repairs] || $eco_repairs} {
-  repair_design
+  repair_design_scan_free
   # Hold buffers cost setup, and setup repair costs hold, so each runs twice, hold last. Tried on
   # the top's global routes (run 006), setup then hold ended at -80.9 ps setup (TNS -1,270) and
   # +5.0 ps hold; with the second round, at -71.2 ps (TNS -782) and +5.0 ps.
@@ -143,7 +154,7 @@ if {![info exists eco_repairs] || $eco_repairs} {
   # delay cell came to drive two buffers 150 um apart, hold21853 (HB4xp67) at 61 fF and a 1.42 ns
   # slew once routed, and its path ended at -774.4 ps.
   est::set_parasitics_src placement
-  repair_design
+  repair_design_scan_free
   report_corners $tag.repaired.func
 } else {
   puts "eco: repairs left out by the level"
