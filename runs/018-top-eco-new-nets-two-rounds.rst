@@ -197,9 +197,15 @@ Of the 94 slew pins at SS, 41 are scan enable pins. The worst, the window
 clock gates' SE pins, hang on ``net15012``, a 57-load branch of the scan
 enable tree driven by ``load_slew15023`` (BUFx16f) at (334.7, 89.6) um and
 reaching x = 399.0 um. In mode ``func`` the scan enable is held by case
-analysis, so the flow's ``repair_design`` may leave that net alone; this
-fits the last ``repair_design`` of each round reporting misses as repaired
-with no cell changed, but was not proved. Most of the others are inverters
+analysis, and the flow's ``repair_design`` leaves that net alone: in a
+session on this database (``repair_design`` on the final extraction, with
+placement estimates for changed nets, as the stage does), it found 37 misses
+and changed nothing with the controls held, the SE pin staying at 526.0 ps;
+with ``scan_en`` and ``test_mode`` free it found 40, buffered the branch
+(the SE pin then on ``net20136`` with 46 pins) and the pin came to 142.1 ps.
+That is also why the last ``repair_design`` of each round reported misses
+as repaired with no cell changed. Commit d9b7fcc frees the controls for the
+stage's ``repair_design``, as its hold repair already did. Most of the others are inverters
 that drive a tile input pin alone over a long wire (``_34265_`` on
 ``g_tile[7].slice_thirteen``, ``_38321_`` on ``g_tile[0].slice_groups[5]``),
 on nets that the second round's stalled route crosses.

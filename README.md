@@ -168,13 +168,19 @@ runs. The rest, in the order of the work:
   again after each of three DRT-1231 stops, kept 2,280 violations. Commit
   9c5103b routes such a round from the guides after such a stop (not yet
   run on the top; a route from the guides took 2 h 45 min at 14 threads).
-  The last `repair_design` of each round reports slew misses as repaired
-  with no cell changed (44 and 36 in run 018; not traced).
+  The last `repair_design` of each round reported slew misses as repaired
+  with no cell changed (44 and 36 in run 018): the scan enable tree's nets,
+  constant under the case analysis that holds the scan controls. Commit
+  d9b7fcc repairs with the controls free; in a session on run 018's
+  database that buffered the worst branch (window clock gates' SE pins from
+  526 to 142 ps). It has not run as a stage on the top, and the placement,
+  tree and global route stages still repair with the controls held.
 * Electrical: 94 slew pins at SS in run 018's sign-off run, 41 of them scan
   enable pins on a branch of the scan enable tree (worst the window clock
-  gates' SE pins, 524.7 ps), which the flow's repairs, run with the scan
-  enable held by case analysis, may leave alone (not proved); most others
-  are inverters that drive a tile input alone over a long wire.
+  gates' SE pins, 524.7 ps), which the flow's repairs left alone because
+  the scan enable was held by case analysis (shown in a session on run
+  018's database; fixed for the ECO stage in d9b7fcc); most others are
+  inverters that drive a tile input alone over a long wire.
 * The VSS drop: cause found (run 019, one rail above the tiles with six
   connections) and fixed in the grid (commit 03212fc), judged with the
   grid probe only; no routed top has the new grid.
