@@ -210,6 +210,11 @@ that drive a tile input pin alone over a long wire (``_34265_`` on
 ``g_tile[7].slice_thirteen``, ``_38321_`` on ``g_tile[0].slice_groups[5]``),
 on nets that the second round's stalled route crosses.
 
+The one register over the port skew bar, ``u_regs.setting[2]_reg`` (clock
+at 470.4 ps against the port registers' mean of 529.5 ps at SS), sits on the
+settings' clock gate branch, ``u_regs.setting_clk``, whose leaves are
+BUFx12 cells with three or four sinks each at the west edge (x 1 to 3 um).
+
 So the two rounds close setup and hold at sign-off, at both corners and in
 both modes, on a database whose route did not converge. The next run of the
 stage (commit 9c5103b) routes that second round from the guides.

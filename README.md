@@ -191,7 +191,11 @@ runs. The rest, in the order of the work:
   24 of 150 leaves span more than 60 um, one 181 um with 20 sinks); a split
   of those leaves cut the misses on the global routes from 137 to 13 but
   moved arrivals enough to cost 10 ps of setup and 42 ps of hold at FF there, and
-  was reverted. Run 017's per-memory goals did not help. On run 016's
+  was reverted. The one port register over the skew bar,
+  `u_regs.setting[2]_reg` (59.1 ps early in run 018), is on the settings'
+  clock gate branch (`u_regs.setting_clk`: BUFx12 leaves of three or four
+  sinks at the west edge), which arrives before the port registers' mean.
+  Run 017's per-memory goals did not help. On run 016's
   routes the rotation and carry registers' branches are 180 ps apart,
   which sets the worst hold path.
 * The credit loop's paths into the memories. In run 011's flat timing the
