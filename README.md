@@ -259,6 +259,7 @@ It runs the bench, mutants and coverage at both levels through `signoff`, the
 latency test, the proofs of the tile's surviving mutants (`make
 mutant-proofs`), the tile's flow through placement with its placement gate and
 floorplan check, the top's synthesis, `signoff run --early` on the placed
-tile and on the top's netlist, the four-state simulation and the test of the
-route stage's overflow gate. The top is
+tile and on the top's netlist, the four-state simulation and the tests of the
+route stage's overflow gate and of the ECO stage's check for nets left
+without a route (`tests/route/unrouted_gate.tcl`). The top is
 placed against the routed tile's views, so CI does not place it.
