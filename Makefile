@@ -160,7 +160,7 @@ TILE_VIEWS := build/smap_tile/abstract/smap_tile.lef \
   $(foreach corner,slow fast typical,build/smap_tile/abstract/smap_tile.$(corner).lib)
 
 $(eval $(call level_rules,tile,smap_tile,$(TILE_RTL),,,))
-$(eval $(call level_rules,top,smap,$(TOP_RTL),$(TILE_VIEWS) build/smap_tile/scan_chains.txt,build/smap_tile/final.gds,$(MACRO_LEFS) build/smap_tile/abstract/smap_tile.lef,flow/clock_feeds.tcl))
+$(eval $(call level_rules,top,smap,$(TOP_RTL),$(TILE_VIEWS) build/smap_tile/scan_chains.txt,build/smap_tile/final.gds,$(MACRO_LEFS) build/smap_tile/abstract/smap_tile.lef,flow/clock_feeds.tcl flow/clock_leaves.tcl))
 
 build/smap_tile/abstract.stamp: build/smap_tile/final.odb flow/abstract.tcl $(FLOW_STAGE) flow/smap_tile.tcl \
     constraints/smap_tile.sdc FORCE

@@ -25,6 +25,8 @@ if {![info exists tile_clock_tree]} {
 }
 set tile_tree_master BUFx12_ASAP7_75t_[vt_tag [lindex $vt_list 0]]
 
+source flow/clock_leaves.tcl
+
 # The clock gates stand on the macro tree. Small local clusters keep their arrivals close before
 # the feeds are settled.
 set clock_tree_options {-macro_clustering_size 6 -macro_clustering_max_diameter 50}
@@ -627,6 +629,11 @@ proc tune_tile_tree {root_name reference} {
 }
 
 proc feed_block_clocks {detached} {
+  # A level may regroup the register leaves by place first (flow/clock_leaves.tcl).
+  if {[info exists ::clock_leaf_span]} {
+    regroup_clock_leaves
+    detailed_placement
+  }
   set ::clock_tree_built 1
   read_constraints func
   estimate_parasitics -placement
@@ -785,7 +792,31 @@ proc feed_block_clocks {detached} {
     tune_tile_tree $root_name $reference
   }
   remove_idle_clock_buffers
+  protect_clock_tree
   estimate_parasitics -placement
   report_clock_groups
   write_db $::out/cts_tree.odb
+}
+
+# The tree's cells are kept from the timing repairs that follow, at every later stage. With the
+# register leaves regrouped (run 020), the tree stage's setup repair swapped the macro tree's root
+# and trunk buffers to SLVT while mending a path into a clock gate's enable, and the memories'
+# clocks came out up to 134 ps earlier than the feeds had been settled to. Clock gates stay free:
+# the resizer cannot buffer a net into a kept cell's enable (RSZ-3006 at the global route stage).
+proc protect_clock_tree {} {
+  set kept 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match INV* $master_name] &&
+          ![string match CKINV* $master_name]} continue
+      if {[$inst isDoNotTouch]} continue
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "clock feeds: $kept clock tree cells kept from timing repair"
 }

@@ -78,6 +78,9 @@ set memory_pins_per_leaf 2
 set clock_buffer_sizes {4 8 12}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
+# The tree builder's leaves span up to 186 um where the registers are sparse, so every tree with a
+# leaf wider than 1.5 times clock_leaf_span is regrouped by place (flow/clock_leaves.tcl).
+set clock_leaf_span 30.0
 set cts_setup_margin 10
 set hold_margin 10
 set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -121,11 +124,11 @@ set route_changed_nets_only 1
 # The detailed route runs until it reports no violations. The pass limit is a guard only: runs
 # 006 and 009 fell to a few hundred violations by the fifth pass (157 left after 14 in run 006).
 set route_end_iteration 24
-# The ECO stage repairs slew, setup and hold on the routed design's own parasitics and routes
-# the changes incrementally until no violation is left (flow/eco.tcl). In run 007 its repairs
-# added 5,656 hold buffers and its incremental global route did not finish; since run 010 the
-# route reaches the ECO stage with fewer misses (3,151 hold cells, 6,239 nets touched), and the
-# stage recovers from a pin without access point (DRT-1231) by routing the named cell's nets anew.
+# The ECO stage repairs slew, setup and hold on the routed design's own parasitics, routes the
+# touched nets again from new guides (every net from its guide when more than 500 are touched),
+# and runs a second round when a miss is left (flow/eco.tcl). In run 007 its repairs added 5,656
+# hold buffers and its incremental global route did not finish; in run 018 the first round
+# touched 996 nets and the second 112.
 set eco_repairs 1
 set eco_route_congestion_iterations 5
 set fill_cells {FILLER FILLERxp5}

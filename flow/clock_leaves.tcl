@@ -1,0 +1,229 @@
+# Register leaves of the clock tree, regrouped by place
+# Sourced by flow/clock_feeds.tcl, whose helpers it uses, and run before the feeds and branches
+# are balanced there.
+# The tree builder fills each leaf with up to clock_cluster_size registers and does not hold the
+# cluster diameter where registers are sparse: at the top, 24 of 150 leaves spanned more than 60 um
+# (half-perimeter), up to 186 um, and every clock slew miss at sign-off lay on such a leaf (run
+# 018: 142 pins on 12 leaves). The registers of every tree that has a leaf wider than 1.5 times
+# clock_leaf_span are therefore cut into groups by place: the longer side of a group's box is
+# halved until each group spans at most clock_leaf_span um (half-perimeter) and holds at most
+# clock_cluster_size registers, and then the two groups whose union spans least are joined while
+# the union keeps both limits. Each group is driven by a leaf buffer at its centre: the nearest
+# of the tree's own leaf buffers, moved there, while one lies within clock_leaf_reach um, or else
+# a new buffer of the same size on the same parent net as the nearest leaf buffer. All leaves of
+# a tree hang at the same depth, so a register keeps its path depth, and its leaf wire gets
+# shorter. Leaf buffers left without registers, and the builder's dummy loads on them, are
+# removed. Leaves that also drive clock gates, buffers or blocks are neither moved nor removed.
+
+if {![info exists ::clock_leaf_reach]} {
+  set ::clock_leaf_reach 40.0
+}
+
+proc leaf_tree_name {net_name} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.*)$} $net_name -> root]} {
+    return $root
+  }
+  return ""
+}
+
+proc leaf_register_sink {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set name [$master getName]
+  expr {![$master isBlock] && ![string match BUF* $name] && ![string match INV* $name] &&
+    ![string match ICG* $name] && ![string match clkload* [$inst getName]]}
+}
+
+# Split a list of {x y iterm} into groups of at most span um (half-perimeter) and size sinks
+proc leaf_groups {sinks span size} {
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $span && [llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+    [leaf_groups [lrange $sorted $half end] $span $size]
+}
+
+proc leaf_group_span {sinks} {
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Halving leaves small groups beside each other's cuts
+proc merge_leaf_groups {groups span size} {
+  while {1} {
+    set best ""
+    set best_span $span
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        set union [concat [lindex $groups $i] [lindex $groups $j]]
+        if {[llength $union] > $size} continue
+        set union_span [leaf_group_span $union]
+        if {$union_span <= $best_span} {
+          set best_span $union_span
+          set best [list $i $j]
+        }
+      }
+    }
+    if {$best eq ""} {
+      return $groups
+    }
+    lassign $best i j
+    set union [concat [lindex $groups $i] [lindex $groups $j]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $union]
+  }
+}
+
+proc regroup_clock_leaves {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set trees [dict create]
+  foreach net [$::block getNets] {
+    set tree [leaf_tree_name [$net getName]]
+    if {$tree eq ""} continue
+    set driver NULL
+    set sinks {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[leaf_register_sink $iterm]} {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        set pure 0
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend trees $tree [list $net $driver $sinks $pure]
+  }
+
+  set buffers_new 0
+  set buffers_moved 0
+  set buffers_removed 0
+  set index 0
+  dict for {tree leaves} $trees {
+    set wide 0
+    set all {}
+    foreach leaf $leaves {
+      lassign $leaf net driver sinks
+      if {![llength $sinks]} continue
+      set all [concat $all $sinks]
+      set xs [lmap s $sinks {lindex $s 0}]
+      set ys [lmap s $sinks {lindex $s 1}]
+      set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$hpwl > 1.5 * $::clock_leaf_span} {
+        incr wide
+      }
+    }
+    if {!$wide} continue
+    set groups [merge_leaf_groups [leaf_groups $all $::clock_leaf_span $::clock_cluster_size] \
+      $::clock_leaf_span $::clock_cluster_size]
+
+    # Group centres, and the tree's leaf buffers by distance to each
+    set centres {}
+    foreach group $groups {
+      lappend centres [list [mean [lmap s $group {lindex $s 0}]] [mean [lmap s $group {lindex $s 1}]]]
+    }
+    set pairs {}
+    foreach leaf $leaves {
+      if {![lindex $leaf 3]} continue
+      lassign [inst_centre [lindex $leaf 1]] bx by
+      set bx [expr {$bx / double($dbu)}]
+      set by [expr {$by / double($dbu)}]
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $centres $g] cx cy
+        lappend pairs [list [expr {abs($cx - $bx) + abs($cy - $by)}] $g $leaf]
+      }
+    }
+    if {![llength $pairs]} {
+      puts "clock leaves: $tree has wide leaves but no leaf buffer that drives registers alone; left as built"
+      continue
+    }
+    set pairs [lsort -real -index 0 $pairs]
+    set owner [dict create]
+    set used [dict create]
+    foreach pair $pairs {
+      lassign $pair distance g leaf
+      if {$distance > $::clock_leaf_reach} break
+      set name [[lindex $leaf 1] getName]
+      if {[dict exists $owner $g] || [dict exists $used $name]} continue
+      dict set owner $g $leaf
+      dict set used $name 1
+    }
+
+    # Drive each group
+    set g -1
+    foreach group $groups centre $centres {
+      incr g
+      lassign $centre cx cy
+      set x [expr {round($cx * $dbu)}]
+      set y [expr {round($cy * $dbu)}]
+      if {[dict exists $owner $g]} {
+        lassign [dict get $owner $g] net driver
+        $driver setLocation $x $y
+        incr buffers_moved
+      } else {
+        set nearest ""
+        foreach pair $pairs {
+          if {[lindex $pair 1] == $g} {
+            set nearest [lindex $pair 2]
+            break
+          }
+        }
+        set model [lindex $nearest 1]
+        set parent [[$model findITerm A] getNet]
+        set driver [odb::dbInst_create $::block [$model getMaster] clkleaf_$index]
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block clkleaf_${index}_net]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $parent
+        [output_iterm $driver] connect $net
+        incr index
+        incr buffers_new
+      }
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+    }
+
+    # Leaf buffers left with no register
+    foreach leaf $leaves {
+      lassign $leaf net driver sinks pure
+      if {!$pure} continue
+      set live 0
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend loads [$iterm getInst]
+        } else {
+          set live 1
+        }
+      }
+      if {$live} continue
+      foreach load $loads {
+        odb::dbInst_destroy $load
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr buffers_removed
+    }
+    puts [format "clock leaves: %s, %d registers, %d wide leaves of %d, %d groups (sizes %s)" $tree \
+      [llength $all] $wide [llength $leaves] [llength $groups] [lsort -integer [lmap g $groups {llength $g}]]]
+  }
+  puts "clock leaves: $buffers_moved leaf buffers moved, $buffers_new added, $buffers_removed removed"
+}
