@@ -2,9 +2,9 @@
 # Sourced by flow/clock_feeds.tcl, whose helpers it uses, and run before the feeds and branches
 # are balanced there.
 # The tree builder fills each leaf with up to clock_cluster_size registers and does not hold the
-# cluster diameter where registers are sparse: at the top, 24 of 150 leaves spanned more than 60 um
-# (half-perimeter), up to 186 um, and every clock slew miss at sign-off lay on such a leaf (run
-# 018: 142 pins on 12 leaves). The registers of every tree that has a leaf wider than 1.5 times
+# cluster diameter where registers are sparse: at the top, 18 leaves spanned more than 60 um
+# (half-perimeter), up to 199 um, and run 018's 142 clock slew misses at sign-off lay on 12
+# leaves, ten of them wider than 90 um. The registers of every tree that has a leaf wider than 1.5 times
 # clock_leaf_span are therefore cut into groups by place: the longer side of a group's box is
 # halved until each group spans at most clock_leaf_span um (half-perimeter) and holds at most
 # clock_cluster_size registers, and then the two groups whose union spans least are joined while

@@ -272,3 +272,14 @@ at the fast corner. A dash means the stage had not been reached.
      - -
      - not measured
      - `019-top-grid-rail-and-clock-leaves <019-top-grid-rail-and-clock-leaves.rst>`_
+   * - 020
+     - 09b8e5b
+     - ``smap``
+     - detailed route (route stage, own extraction); tree and global route stages against run 019's build; ECO stage started, not finished
+     - -38.5 (global routes; reference -68.8), -59.2 (routed)
+     - -355.1 (global routes; reference -827.5), -326.5 (routed)
+     - -9.4 (global routes; reference -9.9), -42.0 (routed)
+     - none after the changed nets' route
+     - router violations: 2 after the route stage (column 7's east edge); sign-off not run
+     - not measured
+     - `020-top-clock-leaves-regrouped <020-top-clock-leaves-regrouped.rst>`_

@@ -57,8 +57,8 @@ Known limits of release 1.0:
 
 ## After release 1.0
 
-The commits after 64ec343 change the top's global route stage, its scan
-chains and the ECO stage of both levels. Main is not the release. Runs 012
+The commits after 64ec343 change the top's power grid, clock tree and
+global route stages, its scan chains and the ECO stage of both levels. Main is not the release. Runs 012
 to 015 judged the first changes on the global routes, and run 016 took them
 through the detailed route and the new ECO stage:
 
@@ -124,6 +124,25 @@ through the detailed route and the new ECO stage:
   reverted. A fresh build of main's top through the global route stage
   (pdn change only) gives setup -68.8 ps at SS and hold -9.9 ps at FF on the
   global routes, no track over capacity; it has not been detail-routed.
+* Run 020 regroups the top's register leaves by place before the tree's
+  feeds and branches are balanced (commit 09b8e5b): the tree builder had
+  filled leaves of 20 registers up to 199 um wide, and all of run 018's
+  142 clock slew misses lay on 12 leaves. Leaves wider than 60 um went from
+  18 to none, the hold cells of the tree stage from 4,280 to 3,704, and on
+  the global routes setup at SS from -68.8 to -38.5 ps (TNS -827.5 to
+  -355.1 ps), hold at FF from -9.9 to -9.4 ps, and the worst register or
+  memory clock pin slew at SS from 272.4 to 71.9 ps. The tree's buffers are
+  also kept from the timing repairs now, after a first trial in which the
+  tree stage's setup repair swapped the root buffers and moved the
+  memories' clocks up to 134 ps early. The route stage
+  then left 2 router violations, both on column 7's east edge where the
+  rotation's nets turn around the memory row (2 h 7 min at 14 threads), and
+  its extraction gives setup -59.2 ps at SS and hold -42.0 ps at FF (run
+  016: -88.5 and -32.9 ps); on that extraction the project's own timing at
+  TT finds 8 register clock pins over 60 ps (worst 64.0 ps, one window
+  chunk leaf that the regrouping did not take). Its ECO stage was started
+  and had not finished when these figures were written; sign-off was not
+  run.
 
 ## Targets and results
 
@@ -133,8 +152,8 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8 |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations); -59.2 ps on run 020's route stage extraction (before its ECO stage) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database); -42.0 ps on run 020's route stage extraction (before its ECO stage) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b |
 | Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages | 011, 64ec343 (`make flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
@@ -147,7 +166,7 @@ parasitics, "global routes" from the global router's, not extraction.
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
 | Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run) | 011, 64ec343; 018 |
-| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018 | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018 |
+| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018; run 020 (leaves regrouped): 8 pins over 60 ps at TT, worst 64.0 ps, in the project's own timing on the route stage's extraction (not sign-off; port skew not measured) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018; 020, 09b8e5b |
 | Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 011, 64ec343 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`) | 011, 64ec343 |
@@ -173,8 +192,10 @@ runs. The rest, in the order of the work:
   constant under the case analysis that holds the scan controls. Commit
   d9b7fcc repairs with the controls free; in a session on run 018's
   database that buffered the worst branch (window clock gates' SE pins from
-  526 to 142 ps). It has not run as a stage on the top, and the placement,
-  tree and global route stages still repair with the controls held.
+  526 to 142 ps). It runs in run 020's ECO stage (started, not finished),
+  whose first round's last `repair_design` still reported 40 slew misses
+  as repaired with no cell changed (not traced); the placement, tree and
+  global route stages still repair with the controls held.
 * Electrical: 94 slew pins at SS in run 018's sign-off run, 41 of them scan
   enable pins on a branch of the scan enable tree (worst the window clock
   gates' SE pins, 524.7 ps), which the flow's repairs left alone because
@@ -184,20 +205,26 @@ runs. The rest, in the order of the work:
 * The VSS drop: cause found (run 019, one rail above the tiles with six
   connections) and fixed in the grid (commit 03212fc), judged with the
   grid probe only; no routed top has the new grid.
-* The top's clock tree. Run 012 routes the clock nets first; the memories'
-  feeds of the east columns still arrive about 86 ps before the credit
-  loop's registers (run 015), and port skew and clock slew are open. The
-  clock slew misses sit on wide leaves of the free register tree (run 019:
-  24 of 150 leaves span more than 60 um, one 181 um with 20 sinks); a split
-  of those leaves cut the misses on the global routes from 137 to 13 but
-  moved arrivals enough to cost 10 ps of setup and 42 ps of hold at FF there, and
-  was reverted. The one port register over the skew bar,
-  `u_regs.setting[2]_reg` (59.1 ps early in run 018), is on the settings'
-  clock gate branch (`u_regs.setting_clk`: BUFx12 leaves of three or four
-  sinks at the west edge), which arrives before the port registers' mean.
-  Run 017's per-memory goals did not help. On run 016's
-  routes the rotation and carry registers' branches are 180 ps apart,
-  which sets the worst hold path.
+* The top's clock tree. Run 012 routes the clock nets first. Run 020
+  regroups the register leaves by place (commit 09b8e5b): on the route
+  stage's extraction 8 clock pins remain over 60 ps at TT in the project's
+  own timing (one window chunk leaf of 47 um, under the regrouping's
+  trigger), against 142 at sign-off in run 018; sign-off has not been run
+  on it. Open: the second balancing of the clock gates' branches, after
+  the memories' feeds load the tree, leaves rotation, window and fec port
+  branches up to 91.5 ps late at the tree stage (run 020 and run 019's
+  build alike); aiming it at the latest branch instead made setup and hold
+  worse on the global routes (run 020). The memories' feeds hang on long
+  wires and arrive late at FF against the buffer tree (run 020's worst hold
+  path at FF: column 4's write data, clock 78 ps after the launching
+  register). From the tree stage to the extraction the arrivals move by
+  -68 to +9 ps (run 020), not within the 15 ps aimed at. The one port
+  register over the skew bar in run 018, `u_regs.setting[2]_reg` (59.1 ps
+  early), is on the settings' clock gate branch; run 017's per-memory goals
+  did not help.
+* The route at column 7's east edge, where the rotation's nets turn around
+  the memory row: run 020's route stage left its 2 violations there, and
+  run 019's build 4 (two against the memory's obstruction).
 * The credit loop's paths into the memories. In run 011's flat timing the
   loop itself closes at both corners, and the pointer's paths into the read
   addresses fail at -517.6 ps at SS and -32.0 ps at FF.
