@@ -215,22 +215,23 @@ against run 016's routed top (run 015's tree):
      - -88.5 (TNS -131.4)
      - -59.2 (TNS -326.5)
    * - Hold at SS / FF (ps)
-     - - / -32.9
+     - -15.1 / -32.9 (TNS -3,748 at FF)
      - -6.6 / -42.0 (TNS -4,717.3 at FF)
    * - Register and memory clock pins over 60 ps at TT, own STA on the
        extraction (typical views)
      - not measured (sign-off on run 018's final: 142)
      - 8, worst 64.0 ps, all on one window chunk leaf
-       (``u_window.g_chunk[14]``, 16 registers over 47 um)
+       (``clknet_4_10__leaf_u_window.g_chunk[14].gated_clk``, 47 um with
+       its buffer)
 
 The worst setup path runs from ``u_reset_sync.logic_stage_reg`` into the
 rotation's ``stage_in`` registers through the synchronous clear's buffer
 tree (``place7462``, ``place7460``, ``place7458``: fanouts 61, 70 and 37,
 slews up to 187 ps). The worst hold path at FF runs from
 ``beat_data[265]_reg`` (clock 304.7 ps) into column 4's write data (clock
-382.9 ps). The eight clock pins over 60 ps at TT lie on the one leaf that
-the regrouping did not take: its widest leaf spanned 40 um before the
-repairs, under the 45 um trigger.
+382.9 ps). The eight clock pins over 60 ps at TT lie on a leaf that the regrouping
+did not take: the regrouping's log does not list that chunk's tree, so none
+of its leaves spanned more than the 45 um trigger when it ran.
 
 ECO stage
 ---------
