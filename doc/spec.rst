@@ -188,7 +188,13 @@ Each is synchronized in assertion and in release, in two steps: the port
 register that faces the other side (``fec_ready``, the core's acknowledge,
 ``cfg_ack``) is cleared first, and the logic behind it one edge later. This
 keeps ports from changing inside the setup window of a neighbour that is not
-in reset. The configuration side also captures the assertion of ``rst_n``
+in reset. Each reset reaches one flop only, which it sets asynchronously, and
+both steps come from that flop's chain, so a pulse between two edges is seen
+and the release can't reach the two steps at different edges. After a reset
+of one cycle the logic is cleared one edge after the port reset has ended, so
+both sides clear their acknowledge at both steps, ``cfg_rdata`` is cleared
+with ``cfg_ack``, and the configuration side accepts no request while either
+step acts. The configuration side also captures the assertion of ``rst_n``
 asynchronously, so that a core reset shorter than a ``cfg_clk`` period still
 ends a request in flight. Registers reset synchronously, and every clock
 gate's enable is forced on while its domain is in reset. The core's logic

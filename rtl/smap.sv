@@ -68,7 +68,8 @@ module smap
     .test_mode(test_mode),
     .port_reset(port_reset),
     .logic_reset(reset),
-    .copy_reset(reset_copy)
+    .copy_reset(reset_copy),
+    .reset_start()
   );
 
   assign {carry_reset, rotate_reset, window_reset, beat_reset, tile_reset} = reset_copy;

@@ -33,6 +33,7 @@ module smap_cfg_port
   // Configuration reset
   logic port_reset;
   logic cfg_reset;
+  logic reset_start;
 
   smap_reset_sync u_reset_sync (
     .clk(cfg_clk),
@@ -41,7 +42,8 @@ module smap_cfg_port
     .port_reset(port_reset),
     .logic_reset(cfg_reset),
     // The register port is small and lies in one place, so it uses no copy.
-    .copy_reset()
+    .copy_reset(),
+    .reset_start(reset_start)
   );
 
   // Core acknowledge and core state
@@ -90,7 +92,8 @@ module smap_cfg_port
   logic withdraw;
   logic sent;
 
-  assign accept = state == IDLE && cfg_req && request_fresh && core_ready && !ack_sync && !req_to_core && !port_reset;
+  assign accept = state == IDLE && cfg_req && request_fresh && core_ready && !ack_sync && !req_to_core && !port_reset &&
+                  !cfg_reset;
   assign take = state == WAIT_CORE && core_ready && ack_sync;
   assign finish = state == CHECK && core_ready;
   assign abort = (state == WAIT_CORE && sent || state == CHECK) && !core_ready;
@@ -112,11 +115,28 @@ module smap_cfg_port
     end
   end
 
-  // request_fresh shows that cfg_req was low since the last accepted request. It is kept
-  // through the configuration reset, so a request that was in flight at the reset and is still
-  // held afterwards is not taken a second time.
+  // Request seen at a configuration reset
+  // A request that is high at edge X, the first edge of a configuration reset, counts as held
+  // through the reset and is taken again only once cfg_req has been low. A withdrawal inside the
+  // reset would make it fresh again, so it is ignored there.
+  logic request_previous;
+  logic request_held;
+
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_req || withdraw) begin
+    request_previous <= cfg_req;
+  end
+
+  assign request_held = reset_start && request_previous;
+
+  // request_fresh shows that cfg_req was low since the last accepted request, or since edge X
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_req) begin
+      request_fresh <= 1'b1;
+    end
+    else if (request_held) begin
+      request_fresh <= 1'b0;
+    end
+    else if (withdraw && !port_reset && !cfg_reset) begin
       request_fresh <= 1'b1;
     end
     else if (accept) begin
@@ -242,13 +262,16 @@ module smap_cfg_port
   smap_clock_gate u_rdata_gate (
     .clk(cfg_clk),
     .enable(take || abort),
-    .reset(port_reset),
+    .reset(port_reset || cfg_reset),
     .scan_en(scan_en),
     .gated_clk(rdata_clk)
   );
 
+  // cfg_rdata and cfg_ack are cleared by both resets. After a reset of one cycle the logic reset
+  // acts an edge after the port reset has ended, on a transfer that the port may still be
+  // finishing.
   always_ff @(posedge rdata_clk) begin
-    if (port_reset) begin
+    if (port_reset || cfg_reset) begin
       cfg_rdata <= '0;
     end
     else begin
@@ -258,7 +281,7 @@ module smap_cfg_port
 
   // Acknowledge
   always_ff @(posedge cfg_clk) begin
-    if (port_reset) begin
+    if (port_reset || cfg_reset) begin
       cfg_ack <= 1'b0;
     end
     else if (finish || abort) begin

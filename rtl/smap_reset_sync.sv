@@ -8,34 +8,22 @@ module smap_reset_sync #(
   localparam int COPY_BITS = (COPIES > 0) ? COPIES : 1
 ) (
   input  logic clk,
-  // verilator lint_off SYNCASYNCNET
-  // rst_n is sampled by stage1 and also sets catch1 asynchronously, on purpose.
   input  logic rst_n,
-  // verilator lint_on SYNCASYNCNET
   input  logic test_mode,
   output logic port_reset,
   output logic logic_reset,
-  output logic [COPY_BITS-1:0] copy_reset
+  output logic [COPY_BITS-1:0] copy_reset,
+  output logic reset_start
 );
 
-  // Sampled chain
-  logic stage1;
-  logic stage2;
-  logic stage3;
-
-  always_ff @(posedge clk) begin
-    stage1 <= !rst_n;
-    stage2 <= stage1;
-    stage3 <= stage2;
-  end
-
-  // Pulse chain
-  // A reset pulse that ends between two edges is never sampled by stage1, so a second chain
-  // starts from a flop set asynchronously by rst_n. Its third stage only fills in where stage3
-  // shows no sampled reset, so a long reset still ends on the stage2 timing.
+  // Synchronizer chain
+  // rst_n reaches one flop only, catch1, which it sets asynchronously, so a pulse that ends
+  // between two edges is still seen. The release is sampled by catch1 alone, since a second
+  // sampling flop can see it an edge apart and make the chains disagree.
   logic catch1;
   logic catch2;
   logic catch3;
+  logic catch4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,13 +37,22 @@ module smap_reset_sync #(
   always_ff @(posedge clk) begin
     catch2 <= catch1;
     catch3 <= catch2;
+    catch4 <= catch3;
   end
 
   // Port and logic resets
+  // catch2 rises after edge X for a pulse and for a level reset alike, so the port reset starts
+  // from catch3 and first acts at X+2. It ends with catch2, last acting at D+1, and a pulse,
+  // which sets catch2 for one edge, is held for that edge by catch3. catch2 is read only while
+  // catch3 and catch4 are set, so a new assertion that it resolves late can only decide whether
+  // a reset that has just ended runs on into the new one.
   logic port_request;
   logic logic_stage;
 
-  assign port_request = stage2 | (catch3 & !stage3);
+  assign port_request = catch3 && (catch2 || !catch4);
+
+  // High for the one cycle after X, so that a port can tell what it saw at edge X
+  assign reset_start = catch2 && !catch3;
 
   (* keep *)
   always_ff @(posedge clk) begin

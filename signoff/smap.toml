@@ -58,7 +58,7 @@ reason = "the access state has five codes in three bits, and no input reaches th
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronized in assertion and release; rst_n is also captured at once on the configuration side"
+reason = "asynchronous resets, each reaching one flop of its synchronizer (catch1, set asynchronously), whose synchronous stages give the port reset and one edge later the logic reset, so assertion and release come from one chain; rst_n is also captured at once on the configuration side, by a two-flop synchronizer cleared asynchronously"
 
 [[crossing]]
 scheme = "synchroniser"

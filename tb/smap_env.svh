@@ -17,8 +17,8 @@
   logic cfg_clk = 1'b0;
 
   // Ports
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   logic cfg_req = 1'b0;
   logic cfg_we = 1'b0;
   logic [CFG_ADDR_BITS-1:0] cfg_addr = '0;
@@ -891,6 +891,11 @@
 
   task automatic power_up();
     scenario = "power-up";
+
+    // Both resets fall just after time zero. A reset that is low from the start has no falling
+    // edge in zero-delay simulation, so the flops that it sets asynchronously would wait for the
+    // first clock edge, which a real power-up does not.
+    #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     wait_cycles(6);

@@ -37,8 +37,8 @@ module fourstate_tb;
   // Ports
   // Data inputs carry X whenever the interface leaves them free: fec_data and scan_in always,
   // and the request fields while cfg_req is low.
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   logic cfg_req = 1'b0;
   logic cfg_we = 1'bx;
   logic [CFG_ADDR_BITS-1:0] cfg_addr = 'x;
@@ -236,7 +236,12 @@ module fourstate_tb;
 
   initial begin
     // Power-up with both resets low
+    // They fall just after time zero, because a reset that is low from the start has no falling
+    // edge to set the synchronizers' first flops before the first clock edge.
     $timeformat(-9, 1, " ns", 0);
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     repeat (4) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge clk);
