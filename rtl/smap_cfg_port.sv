@@ -92,8 +92,8 @@ module smap_cfg_port
   logic withdraw;
   logic sent;
 
-  assign accept = state == IDLE && cfg_req && request_fresh && core_ready && !ack_sync && !req_to_core && !port_reset &&
-                  !cfg_reset;
+  assign accept = state == IDLE && cfg_req && request_fresh && core_ready && !ack_sync && !req_to_core && !reset_start &&
+                  !port_reset && !cfg_reset;
   assign take = state == WAIT_CORE && core_ready && ack_sync;
   assign finish = state == CHECK && core_ready;
   assign abort = (state == WAIT_CORE && sent || state == CHECK) && !core_ready;
@@ -116,9 +116,10 @@ module smap_cfg_port
   end
 
   // Request seen at a configuration reset
-  // A request that is high at edge X, the first edge of a configuration reset, counts as held
-  // through the reset and is taken again only once cfg_req has been low. A withdrawal inside the
-  // reset would make it fresh again, so it is ignored there.
+  // A request that is high at edge X, the first edge of a configuration reset, and not accepted
+  // by then counts as held through the reset, and is taken only once cfg_req has been low. No
+  // request is accepted from X+1 until the reset is over, and a withdrawal there is ignored, since
+  // it would make the held request fresh again.
   logic request_previous;
   logic request_held;
 
