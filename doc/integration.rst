@@ -256,8 +256,12 @@ synchronized inside in assertion and release. A core reset clears the bit
 buffer and every core register, including the configuration, and leaves the
 point table as it was. ``fec_ready`` falls within three ``clk`` edges of
 ``rst_n`` falling, always just after an edge, and no beat is taken while the
-core is in reset. A configuration reset leaves the core running. The exact
-edges are given in the interface specification, section Resets.
+core is in reset. A configuration reset leaves the core running. Reset the
+register port's master with ``cfg_rst_n``, or have it drop ``cfg_req`` when
+``cfg_rst_n`` is asserted: a request held through a configuration reset is
+not acknowledged until it is dropped and raised again, which a plain
+four-phase master never does. The exact edges are given in the interface
+specification, section Resets.
 
 The block comes up as follows:
 

@@ -75,6 +75,8 @@ stream, beginning at the bit pointer. The pointer starts at stream position
 0 after a core reset and advances by ``8 L w`` for every issued subframe.
 A subframe issues only when every row that it touches has been written. If
 it can't issue, nothing issues in that cycle and the credit and pointer hold.
+While issue is enabled, a subframe whose rows all moved four or more edges
+earlier is decided at once, except during the refill after a stall or a start.
 
 The choice between 12 and 13 bits comes from a 24-bit credit, the active
 rate ``R`` (24 bits) and the active initial credit ``C0`` (24 bits):
@@ -168,7 +170,11 @@ or stopped a frame start still reloads the credit.
 When issue starts from a stop, or goes on after a stall, the window is
 filled again first. Below, F is the edge that samples the frame start, M the
 edge at which the beat that completes the waiting subframe's rows moves, and
-S the first edge of a stall without a decision.
+S the first edge of a stall without a decision. A subframe can still be
+decided at S+1 on the rows loaded before the stall, when a frame start acting
+at S+1 makes it short enough. That decision does not end the stall, the frame
+start counts as acting during it, and the next subframe can then come as
+early as M+3.
 
 * A start from a stop decides its first subframe at exactly F+3 when that
   subframe's first row and the row after it moved at F-1 or earlier, and
@@ -176,8 +182,9 @@ S the first edge of a stall without a decision.
 * After a stall in which no frame start acts, the next subframe is decided
   at exactly max(S, M)+4.
 * A frame start that acts during a stall can change the waiting subframe's
-  mode and rows. The next subframe is then decided no earlier than M+4 and
-  no later than two edges after the later of max(S, M)+4 and F+4.
+  mode and rows. The next subframe is then decided no earlier than M+4 (M+3
+  after a decision at S+1 as above) and no later than two edges after the
+  later of max(S, M)+4 and F+4.
 
 Because the credit was loaded when the frame start acted, the first subframe
 has the same mode as if it had been decided at F+1.
@@ -207,7 +214,9 @@ loads the pending set into the active set (ACTIVE_RATE, ACTIVE_INIT_CREDIT,
 ACTIVE_SETTING), sets STATUS.APPLIED and clears STATUS.PENDING. The first
 subframe of that frame already uses the new values. A commit written by the
 core at the same edge as a frame start acts is applied at the following frame
-start. A second commit while one is pending replaces the pending set with the
+start. If an earlier commit is pending then, the frame start applies the
+earlier set, and the new one stays pending (PENDING 1, APPLIED 0). A second
+commit while one is pending replaces the pending set with the
 staging registers as they are at that commit. A staging write after a commit
 changes nothing until the next commit. A commit clears STATUS.APPLIED.
 
@@ -221,11 +230,28 @@ is high (0 for a write). The master then drops ``cfg_req``, the block drops
 ``cfg_ack``, and only then may the master raise ``cfg_req`` again. Every
 register lives in the core domain except STATUS.ABORTED.
 
+The configuration side passes a request to the core at the edge that first
+samples ``cfg_req`` high (edge A below), unless the request waits for a reset
+(section Resets). After an acknowledge that rose after edge F, the master's
+next request can be first sampled at F+2, and it is passed there. ``cfg_ack``
+falls after the first edge that samples ``cfg_req`` low.
+
 ``cfg_ack`` rises no earlier than the fourth ``cfg_clk`` edge after the edge
 that first samples ``cfg_req`` high, unless a core reset ends the request. A
 request that waits for a core reset to end is acknowledged no earlier than the
-eighth ``cfg_clk`` edge after the core's edge D+3. Both bounds come from the
-two-flop synchronizers and hold at any phase of the two clocks.
+seventh ``cfg_clk`` edge after the core's edge D+3. Both bounds come from the
+two-flop synchronizers and hold at any phase of the two clocks. At the rated
+clocks, ``cfg_ack`` rises at the latest after these ``cfg_clk`` edges:
+
+==================================================  ==================================
+Request                                             Latest rise of ``cfg_ack``, after
+==================================================  ==================================
+Passed at edge A, any access (a TABLE_CMD read is   A+5
+the longest)
+Waited for a core reset                             the tenth edge after core edge D+3
+Aborted by a core reset                             the second edge after ``rst_n``
+                                                    falls
+==================================================  ==================================
 
 =========  ====================  ======  ============================================
 Index      Name                  Access  Fields
@@ -233,7 +259,8 @@ Index      Name                  Access  Fields
 0x00       CONTROL               rw      [0] RUN
 0x01       COMMIT                w       [0] 1 commits the staging registers; reads 0
 0x02       STATUS                r/w1c   [0] APPLIED, [1] PENDING, [2] TABLE_BUSY (w1c),
-                                         [3] ISSUING, [4] ABORTED (w1c)
+                                         [3] ISSUING, [4] ABORTED (w1c); [0], [1] and
+                                         [3] read-only
 0x04       RATE                  rw      [23:0] staged rate
 0x05       INIT_CREDIT           rw      [23:0] staged initial credit
 0x06       SETTING               rw      [4:0] staged rate setting
@@ -246,7 +273,8 @@ Index      Name                  Access  Fields
 =========  ====================  ======  ============================================
 
 Unused bits read 0 and ignore writes. An index that is not listed reads 0 and
-ignores writes. All registers are 0 after a core reset.
+ignores writes. All core-domain registers are 0 after a core reset.
+STATUS.ABORTED is cleared by a configuration reset.
 
 A TABLE_CMD write while the block is stopped (RUN is 0 and ISSUING is 0)
 performs the command: a write copies TABLE_DATA0-5 into the row (bits 255 to
@@ -276,33 +304,46 @@ Core reset (``rst_n``):
   at edge D+3, and ``fec_ready`` rises after edge D+2. The first beat can
   move at edge D+3.
 * A core reset of any length has the full effect, provided ``clk`` runs.
-  Its assertion is captured asynchronously as well as sampled, so a pulse
-  that falls between two edges still counts as sampled at the next edge.
+  Its assertion is captured asynchronously, so a pulse that falls between
+  two edges still counts as sampled at the next edge (E), and D is E+1.
+* In zero-delay simulation a reset that is already low at time zero has no
+  falling edge to capture, and counts as first sampled at the second edge.
 
 Configuration reset (``cfg_rst_n``): if ``cfg_rst_n`` is first sampled low
-at ``cfg_clk`` edge X, ``cfg_ack`` is low after edge X+2 and the configuration
-side is idle after X+3, as on the core side. A configuration reset of any
-length has the full effect, provided ``cfg_clk`` runs: a pulse that falls
-between two ``cfg_clk`` edges counts as sampled at the next edge (X). The core goes on running with its
-registers unchanged. A request that had already been passed to the core is
-performed exactly once there, and its acknowledge is lost. After a
-configuration reset a request is taken only once ``cfg_req`` has been seen
-low, so a master that holds ``cfg_req`` high through the reset gets no
-acknowledge until it drops the request and raises it again, and the held
-request is not performed a second time.
+at ``cfg_clk`` edge X and high again at edge D, ``cfg_ack`` is low after edge
+X+2 until a new request is acknowledged, and the configuration side is idle
+after X+3, as on the core side. A configuration reset of any length has the
+full effect, provided ``cfg_clk`` runs: a pulse that falls between two
+``cfg_clk`` edges counts as sampled at the next edge (X), and D is X+1. The
+core goes on running with its registers unchanged. Edge X decides what
+becomes of a request:
+
+* A request passed to the core at X or earlier is performed exactly once
+  there, and gets no acknowledge, even when the master holds it through the
+  reset.
+* A request that is high at X and was not passed by then, for example one
+  that waits for a core reset, is held through the reset. It is not
+  performed, and gets no acknowledge until the master drops it and raises it
+  again.
+* A request that is low at X, or raised later, is passed at D+4 at the
+  earliest, and performed and acknowledged once.
+
+No request is passed from X+1 to D+3.
 
 A core reset, seen by the configuration side: the configuration side
 captures the assertion of ``rst_n`` at once, whatever its length. A request
-is in flight if the configuration side had passed it to the core (at a
-``cfg_clk`` edge with ``cfg_req`` high) before ``rst_n`` fell, and had not
-acknowledged it yet. It is acknowledged
-without waiting for the core, sets STATUS.ABORTED, and returns 0 as read
-data. Its effect is as follows: core registers are cleared by the reset
+is in flight if the configuration side had passed it to the core (section
+Register port gives the edge) before ``rst_n`` fell, and had not acknowledged
+it by the first ``cfg_clk`` edge after the fall. An acknowledge at that edge
+is a normal one. A request in flight is acknowledged at the second edge after
+the fall without waiting for the core, sets STATUS.ABORTED, and returns 0 as
+read data. Its effect is as follows: core registers are cleared by the reset
 anyway; a TABLE_CMD write that the core had already taken has been performed
 once, and one that it had not taken is not performed. A request
 raised while the core is in reset, or in the first cycles after it, waits
-with no acknowledge until the core is out of reset, and is then performed
-once. The core acts only on a request that it sees rise after its own reset
+with no acknowledge until the core is out of reset. It is passed at the
+fourth or fifth ``cfg_clk`` edge after the core's edge D+3 (the third after a
+core reset of one cycle or less), and is then performed once. The core acts only on a request that it sees rise after its own reset
 has ended, so no request is performed twice.
 
 Requests that meet
@@ -332,6 +373,8 @@ Request in flight at a core reset                   acknowledged with ABORTED, p
                                                     once
 Request raised during a core reset or just after    waits, then performed once
 Request in flight at a configuration reset          performed once in the core, no acknowledge
+Request held through a configuration reset, not     not performed; no acknowledge until it is
+passed by edge X                                    dropped and raised again
 Request raised just after a configuration reset     performed once
 Stop and restart with rows in the window            rows are read again, no bit lost or repeated
 ==================================================  ==========================================
