@@ -207,7 +207,7 @@ top-signoff: build/smap/final.gds
 	signoff run signoff/smap.toml -j $(THREADS) --record
 
 .PHONY: own-checks
-own-checks: latency fourstate check-floorplan vt-share scan-shift flat mutant-proofs gating
+own-checks: latency fourstate reset-sync check-floorplan vt-share scan-shift flat mutant-proofs gating
 
 # Floorplan and scan targets on the placed levels
 .PHONY: check-floorplan tile-check-floorplan top-check-floorplan
@@ -269,6 +269,11 @@ ci:
 .PHONY: fourstate
 fourstate:
 	sh tests/fourstate/run.sh
+
+# Reset synchronizer edges, with a release that reaches its flops at different edges
+.PHONY: reset-sync
+reset-sync:
+	sh tests/reset/run.sh
 
 # Flat timing across the hierarchy, with the clock report and the credit loop excerpts, one
 # session for each corner and mode. Both corners run even when the first fails.

@@ -67,6 +67,7 @@
       "+test=core_reset_port",
       "+test=commit",
       "+test=cfg_reset",
+      "+test=cfg_reset_requests",
       "+test=starve +seed=2",
       "+test=rates +seed=3"
     ]

@@ -878,6 +878,14 @@
     repeat (cycles) @(negedge clk);
   endtask
 
+  // Returns 0.1 ns after cfg_clk edge `number`, so that the edge count has settled
+  task automatic wait_cfg_edge(input longint number);
+    while (cfg_edge_count < number) begin
+      @(posedge cfg_clk);
+      #0.1;
+    end
+  endtask
+
   task automatic pulse_frame();
     frame_request = 1;
     @(negedge clk);

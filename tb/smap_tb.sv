@@ -813,6 +813,202 @@ module smap_tb;
     settle();
   endtask
 
+  // cfg_rst_n low over cfg_clk edge X alone, or a pulse between X-1 and X
+  task automatic short_cfg_reset(input bit pulse, output longint edge_x);
+    @(posedge cfg_clk);
+    #0.1;
+    edge_x = cfg_edge_count + 1;
+    if (pulse) begin
+      #0.9;
+      cfg_rst_n = 1'b0;
+      #1.0;
+      cfg_rst_n = 1'b1;
+    end
+    else begin
+      #3.4;
+      cfg_rst_n = 1'b0;
+      #3.0;
+      cfg_rst_n = 1'b1;
+    end
+    aborted_state = 0;
+  endtask
+
+  // cfg_ack low after every cfg_clk edge from X+first to X+last, reported once
+  task automatic expect_no_ack(input longint edge_x, input int first, input int last, input string text);
+    bit reported;
+    reported = 0;
+    wait_cfg_edge(edge_x + first - 1);
+    while (cfg_edge_count < edge_x + last) begin
+      @(posedge cfg_clk);
+      #0.1;
+      if (cfg_ack !== 1'b0 && !reported) begin
+        reported = 1;
+        fail($sformatf("cfg_ack %b after edge X+%0d %s", cfg_ack, cfg_edge_count - edge_x, text));
+      end
+    end
+  endtask
+
+  // Requests that meet a short configuration reset, and one held through a configuration reset
+  // while it waits for the core
+  task automatic test_cfg_reset_requests();
+    transfer_t result;
+    logic [4:0] setting;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint edge_x;
+    longint edge_y;
+    longint raise_edge;
+    real delay;
+    real pulse_delays [3] = '{0.6, 2.2, 3.8};
+    real level_delays [3] = '{2.6, 3.5, 4.4};
+    int drop_after [2] = '{5, 24};
+    string reset_names [2] = '{"reset over edge X alone", "pulse between two edges"};
+    string flight_names [2] = '{"118 ps pulse", "3 ns reset"};
+    string master_names [2] = '{"dropped after X+2", "held"};
+    table_row_t rows [2];
+    int wrong_words;
+    string first_wrong;
+
+    scenario = "cfg_reset_requests: setup";
+    watchdog_cycles = 20000;
+    for (int hold = 0; hold < 2; hold++) begin
+      rows[hold] = random_row(seed * 613 + hold, 1'b0, 1'b0);
+      load_row(30 + hold, rows[hold]);
+    end
+    cfg_read(REG_SETTING, data);
+    setting = data[4:0];
+
+    // Request low at X and raised after cfg_rst_n rises
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      for (int raise = 1; raise <= 2; raise++) begin
+        scenario = $sformatf("cfg_reset_requests: %s, write raised after X+%0d", reset_names[pulse], raise);
+        setting = 5'(setting + 1 + next_random() % 31);
+        value = {27'b0, setting};
+        short_cfg_reset(pulse, edge_x);
+        wait_cfg_edge(edge_x + raise);
+        cfg_transfer(1'b1, REG_SETTING, value, 1'b0, 1'b1, result);
+        cfg_read(REG_SETTING, data);
+        if (data !== value) begin
+          fail($sformatf("SETTING reads 0x%08h after its write raised just after a configuration reset, expected 0x%08h",
+                         data, value));
+        end
+        setting = data[4:0];
+      end
+    end
+
+    // Write passed to the core at x0, configuration reset first sampled at X = x0+1
+    // The clocks are asynchronous, so each trial meets the core's acknowledge at another phase.
+    for (int level = 0; level < 2; level++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int hold = 0; hold < 2; hold++) begin
+          delay = level ? level_delays[trial] : pulse_delays[trial];
+          scenario = $sformatf("cfg_reset_requests: write in flight, %s %0.1f ns after x0, cfg_req %s",
+                               flight_names[level], delay, master_names[hold]);
+          setting = 5'(setting + 1 + next_random() % 31);
+          value = {27'b0, setting};
+          repeat (6) @(negedge cfg_clk);
+          cfg_we = 1'b1;
+          cfg_addr = REG_SETTING;
+          cfg_wdata = value;
+          cfg_req = 1'b1;
+          raise_edge = edge_count;
+          edge_x = cfg_edge_count + 2;
+          wait_cfg_edge(edge_x - 1);
+          #(delay - 0.1);
+          cfg_rst_n = 1'b0;
+          #(level ? 3.0 : 0.118);
+          cfg_rst_n = 1'b1;
+          aborted_state = 0;
+
+          if (hold) begin
+            expect_no_ack(edge_x, 2, 14, "with the write in flight at the configuration reset held");
+            @(negedge cfg_clk);
+            cfg_req = 1'b0;
+            expect_no_ack(edge_x, 15, 18, "after the held write was dropped");
+          end
+          else begin
+            expect_no_ack(edge_x, 2, 2, "with the write in flight at the configuration reset");
+            @(negedge cfg_clk);
+            cfg_req = 1'b0;
+            expect_no_ack(edge_x, 3, 14, "with cfg_req dropped");
+          end
+
+          register_events.push_back('{raise_edge, edge_count, 1'b1, REG_SETTING, value, '1, 1'b0});
+          cfg_read(REG_SETTING, data);
+          if (data !== value) begin
+            fail($sformatf("SETTING reads 0x%08h after its write in flight met a configuration reset, expected 0x%08h",
+                           data, value));
+          end
+          setting = data[4:0];
+        end
+      end
+    end
+
+    // TABLE_CMD write waiting for the core, high at X and held through a 40.6 ns configuration
+    // reset that is first sampled high at Y = X+8
+    // X-1 is the first cfg_clk edge after core edge D+2, at which the core's port side opens, so
+    // the request still waits for the core at X+1, and it is raised after D+3. The core reset
+    // clears TABLE_DATA, so a held write that is wrongly taken zeroes the row.
+    for (int hold = 0; hold < 2; hold++) begin
+      scenario = $sformatf("cfg_reset_requests: TABLE_CMD write held through a configuration reset, dropped after Y+%0d",
+                           drop_after[hold]);
+      @(negedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      #(9 * period_ns);
+      rst_n = 1'b1;
+      while (reset_sampled || edge_count < reset_high_edge + 2) begin
+        @(posedge clk);
+        #0.001;
+      end
+
+      @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 1'b0;
+      #0.5;
+      cfg_we = 1'b1;
+      cfg_addr = REG_TABLE_CMD;
+      cfg_wdata = 32'h100 | (30 + hold);
+      cfg_req = 1'b1;
+      edge_x = cfg_edge_count + 1;
+      edge_y = edge_x + 8;
+      #40.1;
+      cfg_rst_n = 1'b1;
+      aborted_state = 0;
+
+      expect_no_ack(edge_x, 0, edge_y - edge_x + drop_after[hold], "with the request held through the configuration reset");
+      @(negedge cfg_clk);
+      cfg_req = 1'b0;
+      expect_no_ack(edge_x, edge_y - edge_x + drop_after[hold] + 1, edge_y - edge_x + drop_after[hold] + 12,
+                    "with the held request dropped");
+
+      // Read back outside the model, so that a damaged row is reported once
+      cfg_transfer(1'b0, REG_TABLE_CMD, 32'h0, 1'b0, 1'b0, result);
+      if (result.rdata !== 32'h0) begin
+        fail($sformatf("TABLE_CMD reads 0x%08h, so the write held through the configuration reset was performed", result.rdata));
+      end
+      cfg_write(REG_TABLE_CMD, 30 + hold);
+      wrong_words = 0;
+      for (int word = 0; word < TABLE_DATA_WORDS; word++) begin
+        expected = word < TABLE_DATA_WORDS - 1 ? rows[hold][32*word +: 32] : {14'b0, rows[hold][32*word +: 18]};
+        cfg_transfer(1'b0, REG_TABLE_DATA0 + word, 32'h0, 1'b0, 1'b0, result);
+        if (result.rdata !== expected) begin
+          if (wrong_words == 0) begin
+            first_wrong = $sformatf("word %0d reads 0x%08h, expected 0x%08h", word, result.rdata, expected);
+          end
+          wrong_words++;
+        end
+      end
+      if (wrong_words > 0) begin
+        fail($sformatf("row %0d differs in %0d of %0d words after a TABLE_CMD write held through a configuration reset: %s",
+                       30 + hold, wrong_words, TABLE_DATA_WORDS, first_wrong));
+      end
+    end
+    cfg_check(REG_STATUS);
+    settle();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -835,6 +1031,7 @@ module smap_tb;
       "core_reset_port": test_core_reset_port();
       "commit": test_commit();
       "cfg_reset": test_cfg_reset();
+      "cfg_reset_requests": test_cfg_reset_requests();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

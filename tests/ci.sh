@@ -40,6 +40,7 @@ step "top synthesis" make top-synth THREADS="$threads"
 step "tile early" signoff run signoff/smap_tile.toml --early build/smap_tile/placed.odb -j "$threads"
 step "top early" signoff run signoff/smap.toml --early build/smap/synth.v -j "$threads"
 step "four-state" sh tests/fourstate/run.sh
+step "reset synchronizer" sh tests/reset/run.sh
 step "route overflow gate" tclsh tests/route/overflow_gate.tcl
 step "ECO unrouted-net check" tclsh tests/route/unrouted_gate.tcl
 
