@@ -813,12 +813,15 @@ module smap_tb;
     settle();
   endtask
 
-  // cfg_rst_n low over cfg_clk edge X alone, or a pulse between X-1 and X
-  task automatic short_cfg_reset(input bit pulse, output longint edge_x);
+  // cfg_rst_n low over cfg_clk edges X to D-1, or for edges = 0 a pulse between X-1 and X
+  // A level reset rises 1.0 ns before the falling edge ahead of D, so that a request raised at
+  // that falling edge, as early as the master can, is first sampled at D.
+  task automatic short_cfg_reset(input int edges, output longint edge_x, output longint edge_d);
     @(posedge cfg_clk);
     #0.1;
     edge_x = cfg_edge_count + 1;
-    if (pulse) begin
+    edge_d = edge_x + (edges > 0 ? edges : 1);
+    if (edges == 0) begin
       #0.9;
       cfg_rst_n = 1'b0;
       #1.0;
@@ -827,7 +830,8 @@ module smap_tb;
     else begin
       #3.4;
       cfg_rst_n = 1'b0;
-      #3.0;
+      wait_cfg_edge(edge_d - 1);
+      #1.4;
       cfg_rst_n = 1'b1;
     end
     aborted_state = 0;
@@ -857,13 +861,15 @@ module smap_tb;
     logic [31:0] data;
     logic [31:0] expected;
     longint edge_x;
+    longint edge_d;
     longint edge_y;
     longint raise_edge;
     real delay;
     real pulse_delays [3] = '{0.6, 2.2, 3.8};
     real level_delays [3] = '{2.6, 3.5, 4.4};
     int drop_after [2] = '{5, 24};
-    string reset_names [2] = '{"reset over edge X alone", "pulse between two edges"};
+    int reset_edges [3] = '{1, 0, 3};
+    string reset_names [3] = '{"reset over edge X alone", "pulse between two edges", "reset over three edges"};
     string flight_names [2] = '{"118 ps pulse", "3 ns reset"};
     string master_names [2] = '{"dropped after X+2", "held"};
     table_row_t rows [2];
@@ -880,14 +886,20 @@ module smap_tb;
     setting = data[4:0];
 
     // Request low at X and raised after cfg_rst_n rises
-    for (int pulse = 0; pulse < 2; pulse++) begin
-      for (int raise = 1; raise <= 2; raise++) begin
-        scenario = $sformatf("cfg_reset_requests: %s, write raised after X+%0d", reset_names[pulse], raise);
+    // The write is passed at D+4 at the earliest and acknowledged no earlier than four edges
+    // later, so cfg_ack must stay low through D+7 even when it is first sampled at D.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int raise = 0; raise <= 2; raise++) begin
+        scenario = $sformatf("cfg_reset_requests: %s, write first sampled at D+%0d", reset_names[kind], raise);
         setting = 5'(setting + 1 + next_random() % 31);
         value = {27'b0, setting};
-        short_cfg_reset(pulse, edge_x);
-        wait_cfg_edge(edge_x + raise);
-        cfg_transfer(1'b1, REG_SETTING, value, 1'b0, 1'b1, result);
+        short_cfg_reset(reset_edges[kind], edge_x, edge_d);
+        wait_cfg_edge(edge_d - 1 + raise);
+        fork
+          cfg_transfer(1'b1, REG_SETTING, value, 1'b0, 1'b1, result);
+          expect_no_ack(edge_x, edge_d - edge_x + raise, edge_d - edge_x + 7,
+                        $sformatf("for a write first sampled at D+%0d, before D+8 with D = X+%0d", raise, edge_d - edge_x));
+        join
         cfg_read(REG_SETTING, data);
         if (data !== value) begin
           fail($sformatf("SETTING reads 0x%08h after its write raised just after a configuration reset, expected 0x%08h",
