@@ -316,3 +316,14 @@ at the fast corner. A dash means the stage had not been reached.
      - router violations: 1 after the route stage (24 passes, the limit); grid passes at sign-off of the routed database
      - 38,068 (58%, tree)
      - `023-top-leaf-balance <023-top-leaf-balance.rst>`_
+   * - 024
+     - 820a776, b0a97f9 (register port reset repair), a998f52 (bench); flow of run 023
+     - ``smap_tile``, ``smap``
+     - both levels from an empty folder; the tile byte for byte run 022's; the top to the global route, its route stage cut off in its seventh pass; function checks on the RTL and logic checks on the global route stage's netlist pass
+     - -41.5 (tree), -94.7 (global routes)
+     - -650.8 (tree), -3,747.5 (global routes)
+     - +8.7 (tree), -13.2 (global routes)
+     - 3 before the repairs, none after
+     - router violations: 68 after six passes of the route stage (cut off), 66 at column 7's east edge
+     - 38,120 (58%, tree)
+     - `024-register-port-reset <024-register-port-reset.rst>`_

@@ -30,9 +30,24 @@ The design is **not signed off**. Release 1.0 is commit 64ec343, and its
   ECO stage's route, which stalled at 1,260 router violations after the
   route stage had left none (run 011's record).
 
-Main is ahead of the release. Its latest build is run 023 (code of
-fb81013, with run 022's tile, whose files have not changed). The tile's
-sign-off run stays `SIGNOFF OPEN`, on its control mutants only. The top's
+Main is ahead of the release. Its RTL carries the register port's reset
+repair (commits 820a776 and b0a97f9): each reset synchronizer takes both of
+its steps from one asynchronously set flop, and the configuration side
+clears `cfg_ack` and `cfg_rdata` at both steps and sorts requests by edge X
+of a configuration reset (`doc/interface.rst`, section Resets). Its latest
+build is run 024 (code of a998f52), both levels from an empty folder. The
+tile came out byte for byte as run 022's. The top passes sign-off's bench
+(16 of 16), coverage and mutants on the RTL, and gatesim, equiv, rtl,
+structure and crossings on its global route stage's netlist. Its placement
+came out differently from run 022's, and on the global routes it misses
+setup by 94.7 ps at SS (the credit loop, launched from a late clock leaf)
+and hold by 13.2 ps at FF. Its route stage had reached its seventh pass,
+with 68 violations left at column 7's east edge, when the session had to
+land, so run 024 has no routed database and no layout sign-off.
+
+Run 023 (code of fb81013, the RTL before the repair) is the latest routed
+top. The tile's sign-off run stays `SIGNOFF OPEN`, on its control mutants
+only, on the same tile database. The top's
 routed database, before the ECO stage, passes sign-off's grid, IR drop
 (1.38%) and clock slew checks. It misses setup by 73.4 ps at SS, hold by
 6.0 ps at FF, port skew by 10.3 ps and the slew limit on the scan
@@ -222,8 +237,23 @@ through the detailed route and the new ECO stage:
   path at the tree stage (worst +108.7 ps), but its tree came out
   49 ps later with the memories' clocks 23 ps before the registers, and
   the credit loop's rows missed setup into columns 14 and 15 by 91.0 ps on
-  the global routes, so it is not in main. Commit fb81013
+    the global routes, so it is not in main. Commit fb81013
   retries the ECO route once with only the named pins' nets cleared.
+* Run 024 rebuilt both levels from an empty folder after the register
+  port's reset repair (commits 820a776 and b0a97f9), with the flow of run
+  023. The tile's final database is byte for byte run 022's. The top's
+  bench gained a run for short configuration resets, and `make reset-sync`
+  checks the synchronizer with a late release; both fail on the RTL before
+  the repair and pass after it. Sign-off's function checks pass on the RTL
+  (30 of 30 mutants and 19 of 20 control mutants caught, the survivor a
+  tile gating mutant that `make gating` catches), and its logic checks pass
+  on the global route stage's netlist. The placement changed with the RTL,
+  and the tree's register leaves span 571.2 to 691.6 ps at the tree stage
+  (run 023: 556.8 to 643.2), with setup -41.5 ps there and -94.7 ps on the
+  global routes (run 023: +9.2 and -20.1), hold -13.2 ps at FF on the
+  global routes and 4,654 hold cells. The route stage was cut off in its
+  seventh pass by the session's end, with 68 violations at column 7's east
+  edge (run 024's record).
 
 ## Targets and results
 
@@ -250,8 +280,8 @@ parasitics, "global routes" from the global router's, not extraction.
 | Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018; run 020 (leaves regrouped): 8 pins over 60 ps at TT, worst 64.0 ps, in the project's own timing on the route stage's extraction; in the sign-off run of its first ECO round port skew 42.9 ps (passes) and clock slew 78.1 ps at TT (11 of 8,478 pins over); run 022's routed database: port skew 51.5 ps (71 of 1,048 port registers over), clock slew passes (worst 30.5 ps at TT); run 023's: port skew 57.3 ps (128 over), clock slew passes | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013 |
 | Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views); top 170.0 mW on run 022's routed database, 170.6 mW on run 023's | 011, 64ec343; 022, 38a2f84; 023, fb81013 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`); run 023's tile run drew 12 of 20 with eight survivors, two of them new, now also proved and caught by `make gating` | 011, 64ec343; 023, 467d515 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 011, 64ec343 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`); run 023's tile run drew 12 of 20 with eight survivors, two of them new, now also proved and caught by `make gating`; top after the register port repair: 30 of 30 and 19 of 20 (the survivor a tile gating mutant, caught by `make gating`) | 011, 64ec343; 023, 467d515; 024, a998f52 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels; top 100% and 100% after the register port repair | 011, 64ec343; 024, a998f52 |
 | Scan chains | 8 a tile, 9 at the top | tile: 8 chains, 1,293 flops; top: 9 chains through the tiles' chains, 18,699 flops, shifted through on the final netlists (`make scan-shift`) | 011, 64ec343 |
 
 ## Open items
@@ -367,7 +397,17 @@ runs. The rest, in the order of the work:
   mutant-proofs` stand in for it, for all nine survivors seen so far.
 * The route stage of run 023 stopped at its 24-pass limit with one M6
   short at column 7's east edge, where runs 019 and 020 left theirs (run
-  022 reached none).
+  022 reached none). Run 024's route stage held 66 of its 68 violations
+  after six passes at that spot (x 239 to 255 um, y 65 to 75 um) when it
+  was cut off.
+* The layout sign-off of the repaired RTL: run 024 reached the global route
+  stage. Its route stage, the ECO stage and sign-off of the routed top are
+  to be run again from its global routes; until then the layout figures of
+  this README are run 023's, on the RTL before the repair.
+* The tree of run 024's placement: the register leaves spread 120 ps at the
+  tree stage (run 023: 86 ps), and the credit loop misses setup by 94.7 ps
+  on the global routes, from `pending_valid_reg` on a late leaf into the
+  credit registers 64 ps earlier.
 
 ## Size
 
@@ -406,7 +446,8 @@ builds both levels through detailed placement, `make tile-gds` the routed
 tile, and `make signoff` every level to GDS followed by both sign-off runs and
 the project's own checks (`make own-checks`: latency, four-state simulation,
 floorplan checks, SLVT share, scan shift simulation, flat timing, the
-proofs of the tile's surviving mutants and the tile's clock-gating check). `make handoff` writes the views
+reset synchronizer check, the proofs of the tile's surviving mutants and the
+tile's clock-gating check). `make handoff` writes the views
 for the chip into `build/handoff` from the routed top, without rebuilding it:
 GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes, the
 tile's abstract and the reference model. It then checks the Liberty against
@@ -424,7 +465,8 @@ It runs the bench, mutants and coverage at both levels through `signoff`, the
 latency test, the proofs of the tile's surviving mutants (`make
 mutant-proofs`), the tile's flow through placement with its placement gate and
 floorplan check, the top's synthesis, `signoff run --early` on the placed
-tile and on the top's netlist, the four-state simulation and the tests of the
+tile and on the top's netlist, the four-state simulation, the reset
+synchronizer check (`make reset-sync`) and the tests of the
 route stage's overflow gate and of the ECO stage's check for nets left
 without a route (`tests/route/unrouted_gate.tcl`). The top is
 placed against the routed tile's views, so CI does not place it.
