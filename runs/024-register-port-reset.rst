@@ -8,8 +8,8 @@ with both steps, accepts no request from edge X+1 until the reset is
 over, and holds back a request that was high at edge X. The design had
 been laid out, and the machine came back with an empty build folder, so
 this run rebuilds both levels from it with the repaired RTL (code of
-a998f52, the flow unchanged since run 023) and signs off again what could
-be signed off in the session.
+a998f52, the flow unchanged since run 023), through the route stage, and
+signs off the routed top before the ECO stage.
 
 Function and logic
 ------------------
@@ -130,12 +130,14 @@ this run.
 Route stage
 -----------
 
-The route stage ran at 12 threads and counted 25,046, 5,620, 4,654, 253,
-76 and 68 violations after its first six passes, in 1 h 55 min (run 023:
-33,311, 6,296, 4,891, 470, 146 and 70). Later passes took about 12 minutes
-each and left the count at 68. The report of the sixth pass places 66 of
-the 68 at column 7's east edge (x 239 to 255 um, y 65 to 75 um), where
-runs 019, 020 and 023 left their last violations::
+The route stage ran its 24 passes at 12 threads in 2 h 30 min (8,970 s,
+33.0 GB peak) and stopped at its pass limit with one violation left. The
+count went 25,046, 5,620, 4,654, 253, 76, 68, 68, 17, 17 and 2, then
+stayed at 2 for five passes and at 1 for the last nine (run 023: 33,311,
+6,296, 4,891, 470, 146, 70, then 15 to 1). The passes at 68 took about 12
+minutes each, and the report of the sixth places 66 of them at column 7's
+east edge (x 239 to 255 um, y 65 to 75 um), where runs 019, 020 and 023
+left their last violations::
 
     violation type: Short
         srcs: net:_16136_ net:u_bitbuf.g_column\[3\].u_column.read_data\[15\]
@@ -144,16 +146,98 @@ runs 019, 020 and 023 left their last violations::
         srcs: net:u_bitbuf.g_column\[5\].u_column.read_data\[6\] net:u_bitbuf.g_column\[6\].u_column.read_data\[19\]
         bbox = (251.5200, 70.2610) - (251.5440, 70.4430) on Layer M5
 
-At that rate its 24-pass limit lay beyond the session's end, so the stage
-was stopped when the session landed, and no routed database was written.
-The global route stage's database is the point to start again from.
+The one left is an M4 spacing marker against column 7's macro::
+
+    violation type: Metal Spacing
+        srcs: inst:u_bitbuf.g_column\[7\].u_column.u_macro net:net8073
+        bbox = (252.3400, 70.7520) - (252.3730, 70.7760) on Layer M4
+
+The route stage's own extraction gives setup -61.1 ps at SS (TNS
+-1,613.1 ps) and hold -20.8 ps at FF (TNS -3,118.9 ps), against -73.4 and
+-6.0 ps in run 023.
+
+Sign-off of the routed database
+-------------------------------
+
+In a scratch clone of cb2e903 (the code of a998f52) with the routed database, its
+DEF, netlist and SPEF standing as the final ones and a GDS merged from
+that DEF (``signoff run signoff/smap.toml --only lock,layout,timing
+-j 10``, and ``--only lock,drc,lvs -j 3`` beside it)::
+
+    PASS  grid         7 of 7 items passed, 278 s
+    PASS  placement    4 of 4 items passed, 304 s
+    PASS  macros       15 of 15 items passed, 450 s
+    PASS  parasitics   3 of 3 items passed, 478 s
+    OPEN  electrical   7 of 13 items passed, 478 s
+            fail slew/func/SS: 692 pins over; worst u_rotate.g_stage[0].stage_in[1586]_reg/SE 0.5183 ns (at most 0.32)
+    OPEN  slack        34 of 39 items passed, 479 s
+            fail setup/func/SS: -0.061077 ns (at least 0), decision_valid_reg/QN to u_rotate.g_register[14].u_gate.u_icg/ENA; 56 of 20900 endpoints miss
+            fail hold/func/TT: -0.002137 ns (at least 0), rotate_bits[317]_reg/QN to carry_bits[317]_reg/D; 3 of 20893 endpoints miss
+            fail hold/func/FF: -0.014087 ns (at least 0), beat_data[231]_reg/QN to u_bitbuf.g_column[3].u_column.u_macro/wdata_in[39]; 103 of 20893 endpoints miss
+    PASS  corners      11 of 11 items passed, 479 s
+    PASS  power        4 of 4 items passed, 546 s
+    PASS  ir           2 of 2 items passed, 806 s
+    FAIL  clocks       16 of 17 items passed, 1161 s
+            fail pending/*: nothing fails under the pending row smap:clocks: remove the row
+    PASS  exceptions   3 of 3 items passed, 1162 s
+    PASS  constrained  19 of 19 items passed, 1162 s
+    PASS  sdc          21 of 21 items passed, 1168 s
+    FAIL  routing
+            fail rules/Metal_Spacing/M4: 1 ... inst:u_bitbuf.g_column[7].u_column.u_macro and net8073 at 252.356 70.764 um
+    PASS  lvs          7 of 7 items passed, 474 s
+
+Every item of ``clocks`` passes: port skew 42.4 ps at SS (limit
+47.05 ps, 0 of 1,049 port registers over; run 023: 57.3 ps), clock slew
+36.1 ps at TT (0 of 8,539 pins over). The ``smap:clocks`` row is
+therefore removed from ``signoff/pending``, and a ``smap:routing`` row
+holds the one marker. IR drop is 1.42% on VDD (9.97 mV) and 1.30% on VSS,
+power 170.9 mW. LVS passes, since the marker is a spacing fault and no
+short. The worst setup path is a clock gate's enable: the gate's clock pin
+stands 192 ps ahead of its registers' leaves, and ``decision_valid_reg``
+launches from a leaf at 608.0 ps. The slew misses are the scan enable
+tree's, as in runs 022 and 023, now twice as many.
+
+Flat timing
+-----------
+
+``tests/flat`` with ``TOP_NETLIST`` and ``TOP_SPEF`` set to the routed
+netlist and SPEF, mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 023
+     - Run 024
+   * - Setup at SS (ps), endpoints
+     - -73.4, 44
+     - -83.5, 184 (into the tiles -83.5)
+   * - Hold at FF (ps), endpoints
+     - -2.4
+     - -14.1, 103 (into the tiles +10.3)
+   * - Flat skew at SS / FF (ps, bound 94)
+     - 136.7 / 101.3
+     - 169.1 / 129.9
+   * - Credit loop within the loop, SS / FF (ps)
+     - +62.1 / -2.4
+     - -17.2 / +14.7
+   * - Credit loop into credit, SS / FF (ps)
+     - not recorded
+     - -39.5 / -1.3
+   * - Out of the pointer at SS (ps)
+     - -73.4
+     - -60.1
+
+The credit loop no longer closes in one cycle at SS on this placement.
+Its logic is unchanged, and its worst path within the loop runs between
+credit registers on leaves 79 ps apart (``credit[4]_reg`` clocked at
+601.8 ps into ``credit[1]_reg`` at 522.6 ps), so the miss is the tree's.
 
 Not run
 -------
 
-* The end of the route stage, the ECO stage, and every layout and timing
-  check of sign-off on a routed top (routing, DRC, LVS, grid, IR,
-  parasitics, slack, clocks, electrical and the rest).
-* Flat timing, the scan shift simulation and ``make handoff`` on this
-  build.
+* The ECO stage. Its first round had stopped on DRT-1231 in runs 021 to
+  023 and then routed from the guides for about as long as the route stage,
+  more than the session had left.
+* The scan shift simulation and ``make handoff`` on this build.
 * The tile's sign-off run (same database as run 023's).

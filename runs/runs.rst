@@ -319,11 +319,11 @@ at the fast corner. A dash means the stage had not been reached.
    * - 024
      - 820a776, b0a97f9 (register port reset repair), a998f52 (bench); flow of run 023
      - ``smap_tile``, ``smap``
-     - both levels from an empty folder; the tile byte for byte run 022's; the top to the global route, its route stage cut off in its seventh pass; function checks on the RTL and logic checks on the global route stage's netlist pass
-     - -41.5 (tree), -94.7 (global routes)
-     - -650.8 (tree), -3,747.5 (global routes)
-     - +8.7 (tree), -13.2 (global routes)
+     - both levels from an empty folder; the tile byte for byte run 022's; the top through the route stage; sign-off of the routed database (layout, timing, LVS and DRC checks), function checks on the RTL, logic checks on the global route stage's netlist; flat timing; ECO stage not run
+     - -41.5 (tree), -94.7 (global routes), -61.1 (routed; sign-off of the routed database, 56 endpoints)
+     - -650.8 (tree), -3,747.5 (global routes), -1,613.1 (routed)
+     - +8.7 (tree), -13.2 (global routes), -20.8 (routed), -14.1 (its sign-off, 103 endpoints)
      - 3 before the repairs, none after
-     - router violations: 68 after six passes of the route stage (cut off), 66 at column 7's east edge
+     - router violations: 1 after the route stage (24 passes, the limit; an M4 spacing marker at column 7's east edge); LVS, grid and IR (1.42%) pass at sign-off of the routed database
      - 38,120 (58%, tree)
      - `024-register-port-reset <024-register-port-reset.rst>`_

@@ -38,16 +38,18 @@ of a configuration reset (`doc/interface.rst`, section Resets). Its latest
 build is run 024 (code of a998f52), both levels from an empty folder. The
 tile came out byte for byte as run 022's. The top passes sign-off's bench
 (16 of 16), coverage and mutants on the RTL, and gatesim, equiv, rtl,
-structure and crossings on its global route stage's netlist. Its placement
-came out differently from run 022's, and on the global routes it misses
-setup by 94.7 ps at SS (the credit loop, launched from a late clock leaf)
-and hold by 13.2 ps at FF. Its route stage had reached its seventh pass,
-with 68 violations left at column 7's east edge, when the session had to
-land, so run 024 has no routed database and no layout sign-off.
+structure and crossings on its global route stage's netlist. Its routed
+database, before the ECO stage, passes sign-off's clocks items (port skew
+42.4 ps at SS, clock slew 36.1 ps at TT), grid, IR drop (1.42%), LVS,
+parasitics, placement, macros, power, sdc, constrained and exceptions. It
+misses setup by 61.1 ps at SS (56 endpoints) and hold by 14.1 ps at FF
+(103 endpoints), the slew limit on 692 pins of the scan enable's tree, and
+fails routing on one M4 spacing marker at column 7's east edge that the
+route stage left. The ECO stage was not run. The tile's sign-off run stays
+`SIGNOFF OPEN`, on its control mutants only, on the same tile database
+(run 023).
 
-Run 023 (code of fb81013, the RTL before the repair) is the latest routed
-top. The tile's sign-off run stays `SIGNOFF OPEN`, on its control mutants
-only, on the same tile database. The top's
+Run 023 (code of fb81013, the RTL before the repair): the top's
 routed database, before the ECO stage, passes sign-off's grid, IR drop
 (1.38%) and clock slew checks. It misses setup by 73.4 ps at SS, hold by
 6.0 ps at FF, port skew by 10.3 ps and the slew limit on the scan
@@ -251,9 +253,14 @@ through the detailed route and the new ECO stage:
   and the tree's register leaves span 571.2 to 691.6 ps at the tree stage
   (run 023: 556.8 to 643.2), with setup -41.5 ps there and -94.7 ps on the
   global routes (run 023: +9.2 and -20.1), hold -13.2 ps at FF on the
-  global routes and 4,654 hold cells. The route stage was cut off in its
-  seventh pass by the session's end, with 68 violations at column 7's east
-  edge (run 024's record).
+  global routes and 4,654 hold cells. The route stage ended at its 24-pass
+  limit with one M4 spacing marker at column 7's east edge (2 h 30 min at
+  12 threads). Sign-off of the routed database: setup -61.1 ps at SS, hold
+  -14.1 ps at FF, port skew 42.4 ps and clock slew 36.1 ps (both pass),
+  IR 1.42%, LVS passes, 692 slew pins at SS, routing fails on the marker.
+  Flat timing of it: setup -83.5 ps at SS (into the tiles), hold -14.1 ps
+  at FF, flat skew 169.1 ps at SS and 129.9 ps at FF, the credit loop
+  -17.2 ps within the loop at SS (run 024's record).
 
 ## Targets and results
 
@@ -263,9 +270,9 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations); -59.2 ps on run 020's route stage extraction, -69.3 ps in the sign-off run of its first ECO round (98 endpoints, `fec_valid` to `fec_ready_reg`); -8.5 ps on run 021's global routes, -49.3 ps on its route stage extraction; -82.2 ps in the sign-off run of run 022's routed database (8 endpoints, a lockup latch into a scan input; -4.8 ps on every other path); -20.1 ps on run 023's global routes, -73.4 ps in the sign-off run of its routed database (26 endpoints, a launch from a late clock leaf into the rotation; the lockup path -68.0 ps) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013 |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database); -42.0 ps on run 020's route stage extraction, +2.2 ps in the sign-off run of its first ECO round; -9.2 ps on run 021's global routes, -22.2 ps on its route stage extraction; -8.2 ps in the sign-off run of run 022's routed database (4 endpoints); -9.4 ps on run 023's global routes, -6.0 ps in the sign-off run of its routed database (16 endpoints) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013 |
-| Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages; run 022's routed database: within the loop +113.5 ps at SS and +11.7 ps at FF, into credit +69.7 and +3.9 ps, out of the pointer -4.8 ps at SS (into the rotation); run 023's routed database: within the loop +62.1 ps at SS and -2.4 ps at FF, out of the pointer -73.4 ps at SS | 011, 64ec343 (`make flat`); 022, 38a2f84 (`tests/flat`); 023, fb81013 (`tests/flat`) |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations); -59.2 ps on run 020's route stage extraction, -69.3 ps in the sign-off run of its first ECO round (98 endpoints, `fec_valid` to `fec_ready_reg`); -8.5 ps on run 021's global routes, -49.3 ps on its route stage extraction; -82.2 ps in the sign-off run of run 022's routed database (8 endpoints, a lockup latch into a scan input; -4.8 ps on every other path); -20.1 ps on run 023's global routes, -73.4 ps in the sign-off run of its routed database (26 endpoints, a launch from a late clock leaf into the rotation; the lockup path -68.0 ps); -94.7 ps on run 024's global routes (after the register port repair), -61.1 ps in the sign-off run of its routed database (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52 |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database); -42.0 ps on run 020's route stage extraction, +2.2 ps in the sign-off run of its first ECO round; -9.2 ps on run 021's global routes, -22.2 ps on its route stage extraction; -8.2 ps in the sign-off run of run 022's routed database (4 endpoints); -9.4 ps on run 023's global routes, -6.0 ps in the sign-off run of its routed database (16 endpoints); -13.2 ps on run 024's global routes, -14.1 ps in the sign-off run of its routed database (103 endpoints, beat data into column 3's write data; -2.1 ps at TT, 3 endpoints) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52 |
+| Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages; run 022's routed database: within the loop +113.5 ps at SS and +11.7 ps at FF, into credit +69.7 and +3.9 ps, out of the pointer -4.8 ps at SS (into the rotation); run 023's routed database: within the loop +62.1 ps at SS and -2.4 ps at FF, out of the pointer -73.4 ps at SS; run 024's routed database: within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | 011, 64ec343 (`make flat`); 022, 38a2f84 (`tests/flat`); 023, fb81013 (`tests/flat`); 024, a998f52 (`tests/flat`) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles | `make latency` in 011, 64ec343 |
@@ -273,12 +280,12 @@ parasitics, "global routes" from the global router's, not extraction.
 | Outline | 6:1 | 635.040 x 105.840 um (6.000), fixed | 011, 64ec343 |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | 011, 64ec343 |
 | SLVT share | at most 35% at each level | tile 0.10%; top 0.73% (415 of 56,753 cells) | 011, 64ec343 |
-| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (release 1.0). Main: VSS 56.4% in run 016, on one rail above the tiles with six connections; the grid of 03212fc gives it 118 (run 019, grid probe only); run 020's sign-off could not compute the drop (the kept tree cells' supply pins on no net, fixed in 3f5388d); run 022's routed database: 1.40% (9.8 mV, sign-off `ir` passes); run 023's: 1.38% (9.6 mV, passes) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 019, 03212fc; 022, 38a2f84; 023, fb81013 |
+| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (release 1.0). Main: VSS 56.4% in run 016, on one rail above the tiles with six connections; the grid of 03212fc gives it 118 (run 019, grid probe only); run 020's sign-off could not compute the drop (the kept tree cells' supply pins on no net, fixed in 3f5388d); run 022's routed database: 1.40% (9.8 mV, sign-off `ir` passes); run 023's: 1.38% (9.6 mV, passes); run 024's: VDD 1.42% (9.97 mV), VSS 1.30% (passes) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 019, 03212fc; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run); run 020's first ECO round: DRC passes, LVS has one short (the router's last violation), 144 slew pins at SS; run 022's routed database: DRC, LVS, routing and grid pass, 287 slew pins at SS; run 023's: grid passes, routing fails on the route stage's one M6 short, 309 slew pins at SS, DRC passes, LVS fails on the same short | 011, 64ec343; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013 |
-| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018; run 020 (leaves regrouped): 8 pins over 60 ps at TT, worst 64.0 ps, in the project's own timing on the route stage's extraction; in the sign-off run of its first ECO round port skew 42.9 ps (passes) and clock slew 78.1 ps at TT (11 of 8,478 pins over); run 022's routed database: port skew 51.5 ps (71 of 1,048 port registers over), clock slew passes (worst 30.5 ps at TT); run 023's: port skew 57.3 ps (128 over), clock slew passes | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013 |
-| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views); top 170.0 mW on run 022's routed database, 170.6 mW on run 023's | 011, 64ec343; 022, 38a2f84; 023, fb81013 |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run); run 020's first ECO round: DRC passes, LVS has one short (the router's last violation), 144 slew pins at SS; run 022's routed database: DRC, LVS, routing and grid pass, 287 slew pins at SS; run 023's: grid passes, routing fails on the route stage's one M6 short, 309 slew pins at SS, DRC passes, LVS fails on the same short; run 024's routed database: LVS, grid and crossings (on the global route stage's netlist) pass, routing fails on one M4 spacing marker at column 7's east edge, 692 slew pins at SS | 011, 64ec343; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013; 024, a998f52 |
+| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018; run 020 (leaves regrouped): 8 pins over 60 ps at TT, worst 64.0 ps, in the project's own timing on the route stage's extraction; in the sign-off run of its first ECO round port skew 42.9 ps (passes) and clock slew 78.1 ps at TT (11 of 8,478 pins over); run 022's routed database: port skew 51.5 ps (71 of 1,048 port registers over), clock slew passes (worst 30.5 ps at TT); run 023's: port skew 57.3 ps (128 over), clock slew passes; run 024's: port skew 42.4 ps at SS (0 of 1,049 over) and clock slew 36.1 ps at TT, both pass | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013; 024, a998f52 |
+| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views); top 170.0 mW on run 022's routed database, 170.6 mW on run 023's; 170.9 mW on run 024's | 011, 64ec343; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20 caught (one proved equivalent in each draw); tile 29 of 30 and 13 of 20 (open, `tool:` row; the seven survivors proved to change no tile output by `make mutant-proofs`); run 023's tile run drew 12 of 20 with eight survivors, two of them new, now also proved and caught by `make gating`; top after the register port repair: 30 of 30 and 19 of 20 (the survivor a tile gating mutant, caught by `make gating`) | 011, 64ec343; 023, 467d515; 024, a998f52 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels; top 100% and 100% after the register port repair | 011, 64ec343; 024, a998f52 |
@@ -398,16 +405,15 @@ runs. The rest, in the order of the work:
 * The route stage of run 023 stopped at its 24-pass limit with one M6
   short at column 7's east edge, where runs 019 and 020 left theirs (run
   022 reached none). Run 024's route stage held 66 of its 68 violations
-  after six passes at that spot (x 239 to 255 um, y 65 to 75 um) when it
-  was cut off.
-* The layout sign-off of the repaired RTL: run 024 reached the global route
-  stage. Its route stage, the ECO stage and sign-off of the routed top are
-  to be run again from its global routes; until then the layout figures of
-  this README are run 023's, on the RTL before the repair.
+  after six passes at that spot (x 239 to 255 um, y 65 to 75 um) and left
+  one M4 spacing marker there after 24.
+* The ECO stage of run 024 (not run) and a full sign-off of the repaired
+  RTL's final database.
 * The tree of run 024's placement: the register leaves spread 120 ps at the
   tree stage (run 023: 86 ps), and the credit loop misses setup by 94.7 ps
   on the global routes, from `pending_valid_reg` on a late leaf into the
-  credit registers 64 ps earlier.
+  credit registers 64 ps earlier; routed, the loop misses by 17.2 ps in
+  flat timing at SS.
 
 ## Size
 
