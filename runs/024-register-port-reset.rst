@@ -184,7 +184,9 @@ that DEF (``signoff run signoff/smap.toml --only lock,layout,timing
     PASS  sdc          21 of 21 items passed, 1168 s
     FAIL  routing
             fail rules/Metal_Spacing/M4: 1 ... inst:u_bitbuf.g_column[7].u_column.u_macro and net8073 at 252.356 70.764 um
-    PASS  lvs          7 of 7 items passed, 474 s
+        PASS  lvs          7 of 7 items passed, 474 s
+    PASS  drc          3 of 3 items passed, 3235 s
+            note: the deck ran on 141 of the die's 704 windows; --seed draws others
 
 Every item of ``clocks`` passes: port skew 42.4 ps at SS (limit
 47.05 ps, 0 of 1,049 port registers over; run 023: 57.3 ps), clock slew
@@ -192,7 +194,7 @@ Every item of ``clocks`` passes: port skew 42.4 ps at SS (limit
 therefore removed from ``signoff/pending``, and a ``smap:routing`` row
 holds the one marker. IR drop is 1.42% on VDD (9.97 mV) and 1.30% on VSS,
 power 170.9 mW. LVS passes, since the marker is a spacing fault and no
-short. The worst setup path is a clock gate's enable: the gate's clock pin
+short, and DRC passes on the 141 windows that its draw took. The worst setup path is a clock gate's enable: the gate's clock pin
 stands 192 ps ahead of its registers' leaves, and ``decision_valid_reg``
 launches from a leaf at 608.0 ps. The slew misses are the scan enable
 tree's, as in runs 022 and 023, now twice as many.

@@ -324,6 +324,6 @@ at the fast corner. A dash means the stage had not been reached.
      - -650.8 (tree), -3,747.5 (global routes), -1,613.1 (routed)
      - +8.7 (tree), -13.2 (global routes), -20.8 (routed), -14.1 (its sign-off, 103 endpoints)
      - 3 before the repairs, none after
-     - router violations: 1 after the route stage (24 passes, the limit; an M4 spacing marker at column 7's east edge); LVS, grid and IR (1.42%) pass at sign-off of the routed database
+     - router violations: 1 after the route stage (24 passes, the limit; an M4 spacing marker at column 7's east edge); DRC, LVS, grid and IR (1.42%) pass at sign-off of the routed database
      - 38,120 (58%, tree)
      - `024-register-port-reset <024-register-port-reset.rst>`_

@@ -40,7 +40,7 @@ tile came out byte for byte as run 022's. The top passes sign-off's bench
 (16 of 16), coverage and mutants on the RTL, and gatesim, equiv, rtl,
 structure and crossings on its global route stage's netlist. Its routed
 database, before the ECO stage, passes sign-off's clocks items (port skew
-42.4 ps at SS, clock slew 36.1 ps at TT), grid, IR drop (1.42%), LVS,
+42.4 ps at SS, clock slew 36.1 ps at TT), grid, IR drop (1.42%), DRC, LVS,
 parasitics, placement, macros, power, sdc, constrained and exceptions. It
 misses setup by 61.1 ps at SS (56 endpoints) and hold by 14.1 ps at FF
 (103 endpoints), the slew limit on 692 pins of the scan enable's tree, and
@@ -257,7 +257,7 @@ through the detailed route and the new ECO stage:
   limit with one M4 spacing marker at column 7's east edge (2 h 30 min at
   12 threads). Sign-off of the routed database: setup -61.1 ps at SS, hold
   -14.1 ps at FF, port skew 42.4 ps and clock slew 36.1 ps (both pass),
-  IR 1.42%, LVS passes, 692 slew pins at SS, routing fails on the marker.
+  IR 1.42%, DRC and LVS pass, 692 slew pins at SS, routing fails on the marker.
   Flat timing of it: setup -83.5 ps at SS (into the tiles), hold -14.1 ps
   at FF, flat skew 169.1 ps at SS and 129.9 ps at FF, the credit loop
   -17.2 ps within the loop at SS (run 024's record).
@@ -283,7 +283,7 @@ parasitics, "global routes" from the global router's, not extraction.
 | Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% (release 1.0). Main: VSS 56.4% in run 016, on one rail above the tiles with six connections; the grid of 03212fc gives it 118 (run 019, grid probe only); run 020's sign-off could not compute the drop (the kept tree cells' supply pins on no net, fixed in 3f5388d); run 022's routed database: 1.40% (9.8 mV, sign-off `ir` passes); run 023's: 1.38% (9.6 mV, passes); run 024's: VDD 1.42% (9.97 mV), VSS 1.30% (passes) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 019, 03212fc; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`; the top's router report lists 1,260 violations after the ECO stage | 011, 64ec343 |
 | Tile DRC and LVS | clean | clean in the tile's sign-off run | 011, 64ec343 |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run); run 020's first ECO round: DRC passes, LVS has one short (the router's last violation), 144 slew pins at SS; run 022's routed database: DRC, LVS, routing and grid pass, 287 slew pins at SS; run 023's: grid passes, routing fails on the route stage's one M6 short, 309 slew pins at SS, DRC passes, LVS fails on the same short; run 024's routed database: LVS, grid and crossings (on the global route stage's netlist) pass, routing fails on one M4 spacing marker at column 7's east edge, 692 slew pins at SS | 011, 64ec343; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013; 024, a998f52 |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); electrical 363 slew pins and 17 capacitance pins at SS; crossings pass. Main: LVS passes and electrical has 94 slew pins at SS in run 018 (DRC not run); run 020's first ECO round: DRC passes, LVS has one short (the router's last violation), 144 slew pins at SS; run 022's routed database: DRC, LVS, routing and grid pass, 287 slew pins at SS; run 023's: grid passes, routing fails on the route stage's one M6 short, 309 slew pins at SS, DRC passes, LVS fails on the same short; run 024's routed database: DRC, LVS, grid and crossings (on the global route stage's netlist) pass, routing fails on one M4 spacing marker at column 7's east edge, 692 slew pins at SS | 011, 64ec343; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Clocks | port skew 47.05 ps, clock slew 60 ps at TT | tile passes; top 131.5 ps port skew at SS, 319.9 ps clock slew at TT (134 pins). Main: 58.0 ps (1 of 1,049 port registers over) and 202.8 ps (146 pins) in run 016; 59.1 ps and 208.6 ps (142 pins) in run 018; run 020 (leaves regrouped): 8 pins over 60 ps at TT, worst 64.0 ps, in the project's own timing on the route stage's extraction; in the sign-off run of its first ECO round port skew 42.9 ps (passes) and clock slew 78.1 ps at TT (11 of 8,478 pins over); run 022's routed database: port skew 51.5 ps (71 of 1,048 port registers over), clock slew passes (worst 30.5 ps at TT); run 023's: port skew 57.3 ps (128 over), clock slew passes; run 024's: port skew 42.4 ps at SS (0 of 1,049 over) and clock slew 36.1 ps at TT, both pass | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018; 020, 09b8e5b; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views); top 170.0 mW on run 022's routed database, 170.6 mW on run 023's; 170.9 mW on run 024's | 011, 64ec343; 022, 38a2f84; 023, fb81013; 024, a998f52 |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | 011, 64ec343 |
