@@ -248,6 +248,7 @@ Request                                             Latest rise of ``cfg_ack``, 
 ==================================================  ==================================
 Passed at edge A, any access (a TABLE_CMD read is   A+5
 the longest)
+Raised after edge X of a configuration reset        the later of A+5 and D+11
 Waited for a core reset                             the tenth edge after core edge D+3
 Aborted by a core reset                             the second edge after ``rst_n``
                                                     falls
@@ -290,7 +291,9 @@ Resets
 Both resets are synchronized in assertion and in release, in two steps: the
 port that faces the other side is closed first, and the logic behind it is
 cleared one edge later. Zero-delay simulation and the numbers below use the
-edge at which a reset is first sampled low (for ``rst_n``, edge E).
+edge at which a reset is first sampled low (for ``rst_n``, edge E). A reset
+that is sampled low again at D+1 runs on from the one before: the release
+between them is not seen, and edge E or X stays the first reset's.
 
 Core reset (``rst_n``):
 
@@ -319,14 +322,15 @@ core goes on running with its registers unchanged. Edge X decides what
 becomes of a request:
 
 * A request passed to the core at X or earlier is performed exactly once
-  there, and gets no acknowledge, even when the master holds it through the
-  reset.
+  there. Its acknowledge is lost unless it rises by edge X+1, and then it
+  falls after X+2, even when the master holds the request.
 * A request that is high at X and was not passed by then, for example one
   that waits for a core reset, is held through the reset. It is not
   performed, and gets no acknowledge until the master drops it and raises it
   again.
-* A request that is low at X, or raised later, is passed at D+4 at the
-  earliest, and performed and acknowledged once.
+* A request that is low at X, or raised later, is passed at the later of
+  D+4 and its first sample, and not before the core has answered a request
+  passed by X. It is performed and acknowledged once.
 
 No request is passed from X+1 to D+3.
 
@@ -342,8 +346,10 @@ anyway; a TABLE_CMD write that the core had already taken has been performed
 once, and one that it had not taken is not performed. A request
 raised while the core is in reset, or in the first cycles after it, waits
 with no acknowledge until the core is out of reset. It is passed at the
-fourth or fifth ``cfg_clk`` edge after the core's edge D+3 (the third after a
-core reset of one cycle or less), and is then performed once. The core acts only on a request that it sees rise after its own reset
+fourth or fifth ``cfg_clk`` edge after the core's edge D+3 (the third to
+fifth after a core reset of one cycle or less: the third when a ``cfg_clk``
+edge falls after ``rst_n`` rises and before the core's edge E+2), and is then
+performed once. The core acts only on a request that it sees rise after its own reset
 has ended, so no request is performed twice.
 
 Requests that meet
@@ -367,12 +373,13 @@ Frame start while issue is stalled or stopped       credit reloaded; pending set
 Two frame starts with no subframe between           as one frame start
 RUN = 1 written in mid-frame                        no issue until the next frame start
 RUN = 0 written                                     issue stops at once; the pipeline drains
-``fec_valid`` and ``fec_ready`` in a core reset      no beat moves after ``fec_ready`` falls; the
+``fec_valid`` and ``fec_ready`` in a core reset     no beat moves after ``fec_ready`` falls; the
                                                     earlier ones are discarded
 Request in flight at a core reset                   acknowledged with ABORTED, performed at most
                                                     once
 Request raised during a core reset or just after    waits, then performed once
-Request in flight at a configuration reset          performed once in the core, no acknowledge
+Request in flight at a configuration reset          performed once in the core; no acknowledge
+                                                    unless it rises by edge X+1
 Request held through a configuration reset, not     not performed; no acknowledge until it is
 passed by edge X                                    dropped and raised again
 Request raised just after a configuration reset     performed once
