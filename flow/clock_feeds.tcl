@@ -468,6 +468,39 @@ proc balance_clock_branches {reference {target ""}} {
   }
 }
 
+# A clock gate's branch that still arrives late with no chain ahead of it is hung on the tree net
+# above its own, through as many buffers as its lateness is worth at clock_lift_step ps each. The
+# tree builder hangs the gates along its trunk of delay buffers, and in run 025's first tree
+# five branches stood up to 26 ps after the first balance's target with no chain to shorten
+# (u_window.g_chunk[10] at 610 ps, target 584 ps). Only the first balance lifts: in the second,
+# after the feeds and the tiles' tree have loaded the trunk, lifts moved the loads of whole
+# groups of gates onto one net and the balance ended 93 ps off. Returns the number of buffers
+# lifted.
+set clock_lift_step 25.0
+set clock_lift 0
+proc lift_branch {inst steps} {
+  set input [$inst findITerm CLK]
+  set net [$input getNet]
+  set lifted 0
+  while {$lifted < $steps} {
+    set driver [output_iterm_of_net $net]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [string match clkdelay_* [$buffer getName]] ||
+        [string match clkroot_* [$buffer getName]]} break
+    set upper [[$buffer findITerm A] getNet]
+    if {$upper eq "NULL"} break
+    set net $upper
+    incr lifted
+  }
+  if {$lifted} {
+    $input disconnect
+    $input connect $net
+    puts [format "clock branch %s lifted %d buffers, to %s" [$inst getName] $lifted [$net getName]]
+  }
+  return $lifted
+}
+
 # Chains of small buffers ahead of a set of branches (each a dict of inst, input and sinks, and
 # the chain that it already has), lengthened or shortened until each branch's registers' mean
 # meets the target. Returns the branches with their chains, counts and means.
@@ -486,7 +519,15 @@ proc balance_branch_set {branches target label} {
       set missing [expr {$target - [dict get $branch mean]}]
       if {abs($missing) <= $::clock_feed_tolerance} continue
       set count [expr {max(0, [dict get $branch count] + int(round($missing / [dict get $branch step])))}]
-      if {$count == [dict get $branch count]} continue
+      if {$count == [dict get $branch count]} {
+        if {$missing < 0 && $count == 0 && [dict get $branch input] eq "CLK" && $::clock_lift &&
+            [lift_branch [dict get $branch inst] [expr {int(round(-$missing / $::clock_lift_step))}]]} {
+          dict set branch last_count 0
+          dict set branches $name $branch
+          incr changed
+        }
+        continue
+      }
       set branch [set_branch_delay $branch $count]
       dict set branch last_count [dict get $branch count]
       dict set branch last_mean [dict get $branch mean]
@@ -644,13 +685,15 @@ proc feed_block_clocks {detached} {
   # A level may regroup the register leaves by place first (flow/clock_leaves.tcl).
   if {[info exists ::clock_leaf_span]} {
     regroup_clock_leaves
-    link_clock_leaves
     detailed_placement
   }
   set ::clock_tree_built 1
   read_constraints func
   estimate_parasitics -placement
   if {[info exists ::clock_leaf_span]} {
+    link_clock_leaves
+    detailed_placement
+    estimate_parasitics -placement
     balance_clock_leaves
   }
   set dbu [$::block getDbUnitsPerMicron]
@@ -675,7 +718,9 @@ proc feed_block_clocks {detached} {
   }
   puts [format "clock feeds: %d registers on the free branch, mean arrival %.1f ps" \
     [llength $reference] [mean_arrival $reference]]
+  set ::clock_lift 1
   balance_clock_branches $reference
+  set ::clock_lift 0
 
   # Nets above the free branch's registers, which no feed may load
   set protected {}

@@ -231,57 +231,108 @@ proc regroup_clock_leaves {} {
 }
 
 # Leaf links and leaf balance
-# A regrouped leaf hangs on the net that fed its tree's nearest leaf buffer, and on the top that
-# net's driver can stand 200 um away from it. In run 022 the free branch's leaves east of
-# x = 370 um hung on one such net (clkbuf_1_1_1_clk_regs, then a max-length buffer at x = 332 um)
-# and came out 100 to 190 ps later than the rest of that branch, at the tree stage as on the
-# routes: a lockup latch on such a leaf missed setup by 82.2 ps into an early register's scan
-# input, and tile 7's reset copy missed by 34.9 ps in flat timing. So every regrouped leaf farther
-# than clock_leaf_link_span um from its net's driver is joined to it through a chain of repeaters
-# at even steps, which makes its delay mostly cell delay, and then each leaf that arrives early
-# against its tree's latest leaf gets a chain of small buffers ahead of it, as a clock gate's
-# branch does (flow/clock_feeds.tcl), until its registers' mean meets that latest leaf.
+# A regrouped leaf hangs on the net that fed its tree's nearest leaf buffer, and that net's driver
+# can stand 200 um away from it, at the end of the tree's slowest branch. So every regrouped leaf
+# farther than clock_leaf_link_span um from its net's driver is linked instead to the net of its
+# tree, on the way from that driver up to the tree's first buffer, that gives it the earliest
+# estimated arrival: the driver's arrival and clock_leaf_link_stage ps for each repeater at even
+# steps of at most clock_leaf_link_span um, the lowest such net within clock_feed_tolerance of the
+# best. The leaves linked to one net are grouped by place as the registers are (at most
+# clock_leaf_link_span um half-perimeter and clock_leaf_link_loads leaves), and each group shares
+# one chain of repeaters from the net's driver to the group's centre, so its leaves share their
+# path but for the last wire. Then each leaf that arrives early against its tree's
+# clock_leaf_percentile leaf gets a chain of small buffers ahead of it, as a clock gate's branch
+# does (flow/clock_feeds.tcl), until its registers' mean meets that leaf. The links need the
+# tree's arrivals, so they are made with the clocks propagated.
 if {![info exists ::clock_leaf_percentile]} {
   set ::clock_leaf_percentile 0.75
 }
 if {![info exists ::clock_leaf_link_span]} {
   set ::clock_leaf_link_span 80.0
 }
+if {![info exists ::clock_leaf_link_stage]} {
+  set ::clock_leaf_link_stage 45.0
+}
+if {![info exists ::clock_leaf_link_loads]} {
+  set ::clock_leaf_link_loads 6
+}
 proc link_clock_leaves {} {
   set dbu [$::block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::tile_tree_master]
   set links 0
   set repeaters 0
+  set moved 0
+  # Source net of each far leaf
+  set sources [dict create]
   foreach pair $::regrouped_leaves {
     lassign $pair tree name
     set leaf [$::block findInst $name]
     if {$leaf eq "NULL"} continue
-    set input [$leaf findITerm A]
-    set net [$input getNet]
+    set net [[$leaf findITerm A] getNet]
     set driver [output_iterm_of_net $net]
     if {$driver eq "NULL"} continue
-    lassign [inst_centre [$driver getInst]] x0 y0
     lassign [inst_centre $leaf] x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set count [expr {int(ceil($length / $::clock_leaf_link_span)) - 1}]
-    if {$count < 1} continue
-    $input disconnect
-    for {set k 1} {$k <= $count} {incr k} {
-      set x [expr {int($x0 + ($x1 - $x0) * $k / double($count + 1))}]
-      set y [expr {int($y0 + ($y1 - $y0) * $k / double($count + 1))}]
-      set repeater [odb::dbInst_create $::block $master ${name}_link$k]
-      $repeater setLocation $x $y
-      $repeater setPlacementStatus PLACED
-      [$repeater findITerm A] connect $net
-      set net [odb::dbNet_create $::block ${name}_link${k}_net]
-      $net setSigType CLOCK
-      [output_iterm $repeater] connect $net
-      incr repeaters
+    lassign [inst_centre [$driver getInst]] x0 y0
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) <= $::clock_leaf_link_span} continue
+    set options {}
+    while {$net ne "NULL" && $driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      lassign [inst_centre $inst] x0 y0
+      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      set count [expr {max(0, int(ceil($length / $::clock_leaf_link_span)) - 1)}]
+      set arrival [pin_arrival [$inst getName] [[$driver getMTerm] getName]]
+      lappend options [list [expr {$arrival + $count * $::clock_leaf_link_stage}] $net]
+      if {[string match clkbuf_0_* [$inst getName]]} break
+      set net [[$inst findITerm A] getNet]
+      set driver [output_iterm_of_net $net]
     }
-    $input connect $net
-    incr links
+    set best [tcl::mathfunc::min {*}[lmap option $options {lindex $option 0}]]
+    foreach option $options {
+      if {[lindex $option 0] <= $best + $::clock_feed_tolerance} {
+        set source [lindex $option 1]
+        break
+      }
+    }
+    if {$source ne [lindex $options 0 1]} {
+      incr moved
+    }
+    dict lappend sources [$source getName] [list [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $leaf]
   }
-  puts "clock leaves: $links leaves linked to their nets' drivers through $repeaters repeaters"
+  # One chain of repeaters for each group of leaves on a source net
+  dict for {source_name leaves} $sources {
+    set source [$::block findNet $source_name]
+    lassign [inst_centre [[output_iterm_of_net $source] getInst]] x0 y0
+    set groups [merge_leaf_groups [leaf_groups $leaves $::clock_leaf_link_span $::clock_leaf_link_loads] \
+      $::clock_leaf_link_span $::clock_leaf_link_loads]
+    foreach group $groups {
+      set x1 [expr {round([mean [lmap s $group {lindex $s 0}]] * $dbu)}]
+      set y1 [expr {round([mean [lmap s $group {lindex $s 1}]] * $dbu)}]
+      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      set count [expr {int(ceil($length / $::clock_leaf_link_span)) - 1}]
+      set net $source
+      set name [[lindex $group 0 2] getName]
+      for {set k 1} {$k <= $count} {incr k} {
+        set x [expr {int($x0 + ($x1 - $x0) * $k / double($count + 1))}]
+        set y [expr {int($y0 + ($y1 - $y0) * $k / double($count + 1))}]
+        set repeater [odb::dbInst_create $::block $master ${name}_link$k]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${name}_link${k}_net]
+        $net setSigType CLOCK
+        [output_iterm $repeater] connect $net
+        incr repeaters
+      }
+      foreach sink $group {
+        set input [[lindex $sink 2] findITerm A]
+        $input disconnect
+        $input connect $net
+        incr links
+      }
+    }
+  }
+  puts "clock leaves: $links leaves linked through $repeaters repeaters, $moved of them to a net above their own"
 }
 proc balance_clock_leaves {} {
   set trees {}

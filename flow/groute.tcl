@@ -186,7 +186,17 @@ if {![info exists route_changed_nets_only]} {
 }
 if {[llength $route_repairs]} {
   if {"design" in $route_repairs} {
-    repair_design
+    # A level may repair slew, capacitance and fanout here with the scan controls free, as the
+    # placement's repair does (flow/repair.tcl): held at 0 by case analysis, the scan enable
+    # tree's nets are constant, and the resizer leaves them as the placement estimated them.
+    if {[info exists route_design_scan_free] && $route_design_scan_free} {
+      set test_controls [get_ports {scan_en test_mode}]
+      unset_case_analysis $test_controls
+      repair_design
+      set_case_analysis 0 $test_controls
+    } else {
+      repair_design
+    }
   }
   if {"setup" in $route_repairs} {
     repair_timing -setup -setup_margin 0 -repair_tns 100

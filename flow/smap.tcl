@@ -61,6 +61,16 @@ set macro_halo 1.08
 # placement density is lower than the tile's, so that the rotation and the window registers
 # spread within the open middle rather than under the memories.
 set place_density 0.55
+# The credit loop's registers, and the configuration registers that it reads every cycle, are
+# fenced into a box at the west end of the open middle, beside the window flags that the loop
+# also reads. In run 024's placement the credit and rate registers stood at the west edge with
+# the register port and the pointer 215 to 280 um east with the window, so the loop's path ran
+# out and back across 430 um (24 stages, 8 placement buffers), and the placement stage's
+# estimate left it 44.8 ps short at ideal clocks. With the fence the same estimate leaves the
+# loop 24.4 ps to spare.
+set place_regions {credit_loop {258 70 290 100} {u_credit_loop.* active_init* active_rate*
+  active_setting* pending_init* pending_rate* pending_setting* pending_valid_reg run_reg
+  issuing_reg frame_act_reg decision_valid_reg}}
 set setup_margin 20
 set max_layer M7
 
@@ -111,11 +121,14 @@ set route_region_adjustments {{0 43.74 635.04 105.84} M2 0.30}
 set route_congestion_iterations 30
 set route_overflow_limit 100
 # Repair on the global routes is slow at this size, since each change is routed again. Setup
-# repair ran 16 minutes without finishing its first pass (run 006), and hold repair, from -80.9 ps
-# at 1,599 endpoints, ran 35 minutes without reaching its first progress line (run 008), so both
-# go to the ECO stage, where the routed design's parasitics stand. Slew, capacitance and fanout
-# are repaired here, since run 009 reached the routed design with 795 slew misses.
-set route_repairs {design}
+# repair ran 16 minutes without finishing its first pass (run 006), so it goes to the ECO stage,
+# where the routed design's parasitics stand. Slew, capacitance and fanout are repaired here,
+# since run 009 reached the routed design with 795 slew misses, with the scan controls free, since
+# run 024 reached it with 692 slew misses on the scan enable tree. Hold is repaired here too: the
+# tree stage's hold margin is lost on the global routes (run 024: +8.7 ps at the tree stage,
+# -13.2 ps on the global routes, -14.1 ps at sign-off, on the memories' write data).
+set route_repairs {design hold}
+set route_design_scan_free 1
 # Only the nets that the repairs and the legalizer change are routed again, so that every other
 # net keeps its first route. In run 012 the second route from scratch sent the read address net
 # of columns 10 to 15 (net7207), which no repair had touched, on a 264 um detour across the open
