@@ -468,14 +468,14 @@ proc balance_clock_branches {reference {target ""}} {
   }
 }
 
-# A clock gate's branch that still arrives late with no chain ahead of it is hung on the tree net
-# above its own, through as many buffers as its lateness is worth at clock_lift_step ps each. The
-# tree builder hangs the gates along its trunk of delay buffers, and in run 025's first tree
-# five branches stood up to 26 ps after the first balance's target with no chain to shorten
-# (u_window.g_chunk[10] at 610 ps, target 584 ps). Only the first balance lifts: in the second,
-# after the feeds and the tiles' tree have loaded the trunk, lifts moved the loads of whole
-# groups of gates onto one net and the balance ended 93 ps off. Returns the number of buffers
-# lifted.
+# A level may set clock_branch_lift: then in the first balance a clock gate's branch that still
+# arrives late with no chain ahead of it is hung on the tree net above its own, through as many
+# buffers as its lateness is worth at clock_lift_step ps each. The tree builder hangs the gates
+# along its trunk of delay buffers, and in run 025's tree on the fenced placement one branch
+# stood 26 ps after the target with no chain to shorten. In the second balance, after the
+# feeds and the tiles' tree have loaded the trunk, lifts moved the loads of whole groups of
+# gates onto one net and the balance ended 93 ps off, so it never lifts. Returns the number of
+# buffers lifted.
 set clock_lift_step 25.0
 set clock_lift 0
 proc lift_branch {inst steps} {
@@ -718,7 +718,7 @@ proc feed_block_clocks {detached} {
   }
   puts [format "clock feeds: %d registers on the free branch, mean arrival %.1f ps" \
     [llength $reference] [mean_arrival $reference]]
-  set ::clock_lift 1
+  set ::clock_lift [expr {[info exists ::clock_branch_lift] && $::clock_branch_lift}]
   balance_clock_branches $reference
   set ::clock_lift 0
 

@@ -61,16 +61,6 @@ set macro_halo 1.08
 # placement density is lower than the tile's, so that the rotation and the window registers
 # spread within the open middle rather than under the memories.
 set place_density 0.55
-# The credit loop's registers, and the configuration registers that it reads every cycle, are
-# fenced into a box at the west end of the open middle, beside the window flags that the loop
-# also reads. In run 024's placement the credit and rate registers stood at the west edge with
-# the register port and the pointer 215 to 280 um east with the window, so the loop's path ran
-# out and back across 430 um (24 stages, 8 placement buffers), and the placement stage's
-# estimate left it 44.8 ps short at ideal clocks. With the fence the same estimate leaves the
-# loop 24.4 ps to spare.
-set place_regions {credit_loop {258 70 290 100} {u_credit_loop.* active_init* active_rate*
-  active_setting* pending_init* pending_rate* pending_setting* pending_valid_reg run_reg
-  issuing_reg frame_act_reg decision_valid_reg}}
 set setup_margin 20
 set max_layer M7
 
