@@ -2,27 +2,37 @@
 source flow/common.tcl
 load_stage taps
 
-# A level may fence groups of registers into boxes (place_regions: name, box in um, name
-# patterns). The placer keeps each group inside its box and every other cell outside it, and the
-# fences stay in the database until the detailed placement (flow/detail.tcl).
-if {[info exists place_regions]} {
+# A level may anchor groups of registers during global placement (place_anchors: name, the
+# lower left corner in um and a column count, name patterns). The group's registers stand in a
+# compact array there, 2.7 um apart along a row and every second row, fixed while the placer
+# places the rest around them, and are movable again for legalization. A fence was tried first
+# for the top's credit loop: the placer counts the level's whole fixed area against a region's
+# own, so a fence had to be about 900 um2 for 50 um2 of registers, and it kept every other cell
+# out of that area (run 025).
+set anchored {}
+if {[info exists place_anchors]} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach {name box patterns} $place_regions {
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
-    lassign [lmap v $box {expr {round($v * $dbu)}}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region $name]
-    set members 0
+  foreach {name corner patterns} $place_anchors {
+    lassign $corner x0 y0 columns
+    set members {}
     foreach inst [[ord::get_db_block] getInsts] {
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
-          $group addInst $inst
-          incr members
+          lappend members $inst
           break
         }
       }
     }
-    puts "place region $name: $members instances in $box um"
+    set k 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set x [expr {round($x0 * $dbu) + ($k % $columns) * round(2.7 * $dbu)}]
+      set y [expr {round($y0 * $dbu) + ($k / $columns) * round(0.54 * $dbu)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr k
+    }
+    puts "place anchor $name: $k registers from $x0 $y0 um in $columns columns"
   }
 }
 
@@ -45,4 +55,7 @@ if {"-routability_driven" in $options} {
   }
 }
 global_placement -density $place_density -timing_driven {*}$options
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 save_stage global
