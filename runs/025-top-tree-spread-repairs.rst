@@ -208,19 +208,24 @@ credit registers (-86.8 ps).
 Route stage
 -----------
 
-TBD
-
-Sign-off of the routed database
--------------------------------
-
-TBD
-
-Flat timing
------------
-
-TBD
+``flow/route.tcl`` at 12 threads from 01:17 UTC. When this record was
+landed it had run five passes in 2 h 10 min, with 32,838, 6,165, 4,970, 372
+and 93 violations (run 024: 25,046, 5,620, 4,654, 253, 76, then 24 passes in
+2 h 30 min). The fourth pass's report places 79 of its 93 at column 7's east
+edge (x 240 to 260 um, y 60 to 80 um), where runs 019 to 024 left their last
+violations; the fifth pass took over 19 minutes. The first passes ran beside
+CI and the trials, each held at a lower priority.
 
 Not run
 -------
 
-TBD
+* The end of the route stage, the sign-off of the routed database, its flat
+  timing and the ECO stage. The figures that issue 30 compares (hold at FF,
+  the credit loop, flat setup, slew pins) are therefore not yet measured on
+  this layout.
+* The scan shift simulation and ``make handoff`` on this build.
+* A route of the anchored placement.
+* The tile's stages: its placement and global route stages were rerun in a
+  scratch folder with the changed scripts and gave byte-identical
+  databases (``global.odb``, ``placed.odb`` and ``grouted.odb``), so its
+  later stages and its sign-off run were not repeated.

@@ -327,3 +327,14 @@ at the fast corner. A dash means the stage had not been reached.
      - router violations: 1 after the route stage (24 passes, the limit; an M4 spacing marker at column 7's east edge); DRC, LVS, grid and IR (1.42%) pass at sign-off of the routed database
      - 38,120 (58%, tree)
      - `024-register-port-reset <024-register-port-reset.rst>`_
+   * - 025
+     - 16e3841 and cb0143d (leaf links, hold and scan-free slew repair on the global routes); 07a1ecb (anchor option, trial only)
+     - ``smap``
+     - from run 024's placement: tree and global route stages, logic checks on the global route stage's netlist; route stage not finished when landed; trials of fences and of an anchor of the credit loop's registers through the global route stage (not routed)
+     - -62.0 (tree), -88.4 (global routes); anchor trial: 0.0 (tree), -67.3 (global routes)
+     - -1,346.7 (tree), -3,020.9 (global routes); anchor trial: 0 (tree), -645.8 (global routes)
+     - +8.2 (tree), +9.2 (global routes); anchor trial: +6.6 (tree), +8.0 (global routes)
+     - 1 before the repairs, none after; anchor trial 71, none after; fence trial 508 (stage stopped)
+     - route stage: 93 router violations after five passes (still running)
+     - 38,006 (58%, tree)
+     - `025-top-tree-spread-repairs <025-top-tree-spread-repairs.rst>`_

@@ -49,6 +49,24 @@ route stage left. The ECO stage was not run. The tile's sign-off run stays
 `SIGNOFF OPEN`, on its control mutants only, on the same tile database
 (run 023).
 
+Run 025 (flow of cb0143d on run 024's placement) mends the tree and the
+repairs that run 024 fell behind on: far clock leaves are linked from the
+tree's upper nets, and the global route stage repairs hold and, with the
+scan controls free, slew. At the tree stage the memories' clocks settle
+within 13.2 ps of their goal (run 024: 44.4 ps) and the free tree's leaves
+within 15.8 ps of theirs (61.1 ps). On the global routes hold is +9.2 ps at
+FF (run 024: -13.2 ps) and setup -88.4 ps at SS (-94.7 ps); sign-off's
+logic checks pass on that netlist. Its route stage was still running when
+this was written (93 router violations after five passes, all but 14 at
+column 7's east edge), so run 025 has no routed database, sign-off run or
+flat timing yet, and the figures that issue 30 compares are still run
+024's. The credit loop's miss is its placement's: run 024 split its
+registers 215 um apart, and an anchor of the loop's registers (07a1ecb,
+not yet set at the top) gives the loop +46.5 ps at the placement stage
+(run 024: -44.8 ps), 0.0 ps setup at the tree stage and -67.3 ps setup
+(on other paths) and +8.0 ps hold on the global routes, in a trial that
+was not routed (`runs/025-top-tree-spread-repairs.rst`).
+
 Run 023 (code of fb81013, the RTL before the repair): the top's
 routed database, before the ECO stage, passes sign-off's grid, IR drop
 (1.38%) and clock slew checks. It misses setup by 73.4 ps at SS, hold by
@@ -261,6 +279,25 @@ through the detailed route and the new ECO stage:
   Flat timing of it: setup -83.5 ps at SS (into the tiles), hold -14.1 ps
   at FF, flat skew 169.1 ps at SS and 129.9 ps at FF, the credit loop
   -17.2 ps within the loop at SS (run 024's record).
+* Run 025 (commits 16e3841, cb0143d and 07a1ecb) starts from run 024's
+  placement. A far clock leaf is linked to the net of its tree that gives
+  it the earliest arrival, with a shared chain of repeaters, and the global
+  route stage repairs slew with the scan controls free and repairs hold.
+  Tree stage: register clocks 572.4 / 599.7 / 676.7 ps (run 024: 571.2 /
+  601.1 / 691.6), memory clocks 588.2 to 608.8 ps (617.0 to 671.2), setup
+  -62.0 ps at SS (-41.5; the free tree no longer stands 36 ps after the
+  branches, which had favoured the paths into the credit registers), hold
+  +8.2 ps at FF, 3,608 hold cells (4,635 counted the same way). Global
+  routes: 1 track over before the repairs and none after, 105 slew nets
+  and 395 hold endpoints repaired, setup -88.4 ps, hold +9.2 ps; structure,
+  crossings, equiv, rtl and gatesim pass on its netlist. The latest
+  registers are now three gated branches that hang on the tree builder's
+  trunk with no chain to shorten. The route stage had not finished when
+  the session's work was landed. Trials on the credit loop's placement:
+  fences of its 153 registers were too large for the open middle (the
+  placer counts the level's whole fixed area against a fence), and an
+  anchor of them gives +46.5 ps at the placement stage and -67.3 ps setup
+  and +8.0 ps hold on the global routes (run 025's record).
 
 ## Targets and results
 
@@ -270,9 +307,9 @@ parasitics, "global routes" from the global router's, not extraction.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations); -59.2 ps on run 020's route stage extraction, -69.3 ps in the sign-off run of its first ECO round (98 endpoints, `fec_valid` to `fec_ready_reg`); -8.5 ps on run 021's global routes, -49.3 ps on its route stage extraction; -82.2 ps in the sign-off run of run 022's routed database (8 endpoints, a lockup latch into a scan input; -4.8 ps on every other path); -20.1 ps on run 023's global routes, -73.4 ps in the sign-off run of its routed database (26 endpoints, a launch from a late clock leaf into the rotation; the lockup path -68.0 ps); -94.7 ps on run 024's global routes (after the register port repair), -61.1 ps in the sign-off run of its routed database (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52 |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database); -42.0 ps on run 020's route stage extraction, +2.2 ps in the sign-off run of its first ECO round; -9.2 ps on run 021's global routes, -22.2 ps on its route stage extraction; -8.2 ps in the sign-off run of run 022's routed database (4 endpoints); -9.4 ps on run 023's global routes, -6.0 ps in the sign-off run of its routed database (16 endpoints); -13.2 ps on run 024's global routes, -14.1 ps in the sign-off run of its routed database (103 endpoints, beat data into column 3's write data; -2.1 ps at TT, 3 endpoints) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52 |
-| Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages; run 022's routed database: within the loop +113.5 ps at SS and +11.7 ps at FF, into credit +69.7 and +3.9 ps, out of the pointer -4.8 ps at SS (into the rotation); run 023's routed database: within the loop +62.1 ps at SS and -2.4 ps at FF, out of the pointer -73.4 ps at SS; run 024's routed database: within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | 011, 64ec343 (`make flat`); 022, 38a2f84 (`tests/flat`); 023, fb81013 (`tests/flat`); 024, a998f52 (`tests/flat`) |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps in its sign-off run; top -774.4 ps in its sign-off run (364 endpoints, after the ECO stage's route). Before the ECO stage: -116.9 ps routed. Main: -39.0 ps in run 016's sign-off run (2 endpoints; 125 nets open); +0.0 ps in the sign-off run of run 018's second ECO round (every slack item passes; DRC not run, the route left 2,280 violations); -59.2 ps on run 020's route stage extraction, -69.3 ps in the sign-off run of its first ECO round (98 endpoints, `fec_valid` to `fec_ready_reg`); -8.5 ps on run 021's global routes, -49.3 ps on its route stage extraction; -82.2 ps in the sign-off run of run 022's routed database (8 endpoints, a lockup latch into a scan input; -4.8 ps on every other path); -20.1 ps on run 023's global routes, -73.4 ps in the sign-off run of its routed database (26 endpoints, a launch from a late clock leaf into the rotation; the lockup path -68.0 ps); -94.7 ps on run 024's global routes (after the register port repair), -61.1 ps in the sign-off run of its routed database (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable); -88.4 ps on run 025's global routes (not yet routed) | tile 011, 64ec343; top 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52; 025, cb0143d |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps in its sign-off run (11 endpoints; run 009: -70.2 ps, 603 endpoints). Main: -4.5 ps in run 016's sign-off run (1 endpoint); +5.0 ps in run 018's sign-off run (second ECO round; same database); -42.0 ps on run 020's route stage extraction, +2.2 ps in the sign-off run of its first ECO round; -9.2 ps on run 021's global routes, -22.2 ps on its route stage extraction; -8.2 ps in the sign-off run of run 022's routed database (4 endpoints); -9.4 ps on run 023's global routes, -6.0 ps in the sign-off run of its routed database (16 endpoints); -13.2 ps on run 024's global routes, -14.1 ps in the sign-off run of its routed database (103 endpoints, beat data into column 3's write data; -2.1 ps at TT, 3 endpoints); +9.2 ps on run 025's global routes (hold repaired there; not yet routed) | 011, 64ec343; 016, 8d1a9fe and b2b40d0; 018, 8d1a9fe and 1ca85e8; 020, 09b8e5b; 021, c5864d7; 022, 38a2f84; 023, fb81013; 024, a998f52; 025, cb0143d |
+| Credit loop | one cycle at both corners | flat timing on the final top: credit, decision and pointer update in one cycle (within the loop +67.0 ps at SS, +6.7 ps at FF); the pointer's fanout into the memories' read addresses fails, -517.6 ps at SS and -32.0 ps at FF, behind hold cells of the tree and ECO stages; run 022's routed database: within the loop +113.5 ps at SS and +11.7 ps at FF, into credit +69.7 and +3.9 ps, out of the pointer -4.8 ps at SS (into the rotation); run 023's routed database: within the loop +62.1 ps at SS and -2.4 ps at FF, out of the pointer -73.4 ps at SS; run 024's routed database: within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS; the loop's registers anchored (trial, not routed): +46.5 ps at the placement stage at ideal clocks (run 024's placement: -44.8 ps) | 011, 64ec343 (`make flat`); 022, 38a2f84 (`tests/flat`); 023, fb81013 (`tests/flat`); 024, a998f52 (`tests/flat`); 025, 07a1ecb (placement stage) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | bench `test=workload` in 011, 64ec343 |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | bench `test=workload` in 011, 64ec343 |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles | `make latency` in 011, 64ec343 |
@@ -409,11 +446,19 @@ runs. The rest, in the order of the work:
   one M4 spacing marker there after 24.
 * The ECO stage of run 024 (not run) and a full sign-off of the repaired
   RTL's final database.
-* The tree of run 024's placement: the register leaves spread 120 ps at the
-  tree stage (run 023: 86 ps), and the credit loop misses setup by 94.7 ps
-  on the global routes, from `pending_valid_reg` on a late leaf into the
-  credit registers 64 ps earlier; routed, the loop misses by 17.2 ps in
-  flat timing at SS.
+* Issue 30 (run 024's layout behind run 023's on hold at FF, the credit
+  loop, flat setup and slew pins): run 025's route stage, the sign-off of
+  its routed database and its flat timing. Its tree still has three gated
+  branches (`u_window.g_chunk[10]`, `u_rotate.g_register[7]` and `[8]`) up
+  to 676.7 ps, about 45 ps later after the feeds and the tiles' tree load
+  the trunk; a lift of such branches works in the first branch balance
+  (`clock_branch_lift`) and did not settle in the second.
+* The credit loop's placement: run 024's placement split its registers
+  between the west edge and the open middle (-44.8 ps at the placement
+  stage at ideal clocks). The anchor of its registers (`place_anchors`,
+  07a1ecb) is not yet set at the top; on its trial the worst paths on the
+  global routes run from the core's logic reset into clock gate enables
+  (-67.3 ps).
 
 ## Size
 
