@@ -208,13 +208,18 @@ credit registers (-86.8 ps).
 Route stage
 -----------
 
-``flow/route.tcl`` at 12 threads from 01:17 UTC. When this record was
-landed it had run five passes in 2 h 10 min, with 32,838, 6,165, 4,970, 372
-and 93 violations (run 024: 25,046, 5,620, 4,654, 253, 76, then 24 passes in
-2 h 30 min). The fourth pass's report places 79 of its 93 at column 7's east
-edge (x 240 to 260 um, y 60 to 80 um), where runs 019 to 024 left their last
-violations; the fifth pass took over 19 minutes. The first passes ran beside
-CI and the trials, each held at a lower priority.
+``flow/route.tcl`` at 12 threads from 01:17 UTC. It ran six passes in
+2 h 30 min, with 32,838, 6,165, 4,970, 372, 93 and 81 violations (run 024:
+25,046, 5,620, 4,654, 253, 76, 68, then 24 passes in 2 h 30 min). The
+fourth pass's report places 79 of its 93 at column 7's east edge (x 240 to
+260 um, y 60 to 80 um), where runs 019 to 024 left their last violations,
+and the fifth and sixth passes took about 20 minutes each. The first passes
+ran beside CI and the trials, each held at a lower priority. With 18 passes
+left at that pace it could not end within the session, and the routed
+database that the issue's figures need is the anchored placement's rather
+than this one, so the route was stopped at 03:48 UTC and the anchored
+trial's global route stage database was given to the route stage instead
+(14 threads). This layout has no routed database.
 
 Not run
 -------
@@ -224,7 +229,7 @@ Not run
   the credit loop, flat setup, slew pins) are therefore not yet measured on
   this layout.
 * The scan shift simulation and ``make handoff`` on this build.
-* A route of the anchored placement.
+* A finished route of the anchored placement (started at 03:48 UTC).
 * The tile's stages: its placement and global route stages were rerun in a
   scratch folder with the changed scripts and gave byte-identical
   databases (``global.odb``, ``placed.odb`` and ``grouted.odb``), so its

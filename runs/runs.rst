@@ -330,11 +330,11 @@ at the fast corner. A dash means the stage had not been reached.
    * - 025
      - 16e3841 and cb0143d (leaf links, hold and scan-free slew repair on the global routes); 07a1ecb (anchor option, trial only)
      - ``smap``
-     - from run 024's placement: tree and global route stages, logic checks on the global route stage's netlist; route stage not finished when landed; trials of fences and of an anchor of the credit loop's registers through the global route stage (not routed)
+     - from run 024's placement: tree and global route stages, logic checks on the global route stage's netlist; route stage stopped after six passes; trials of fences and of an anchor of the credit loop's registers through the global route stage (not routed)
      - -62.0 (tree), -88.4 (global routes); anchor trial: 0.0 (tree), -67.3 (global routes)
      - -1,346.7 (tree), -3,020.9 (global routes); anchor trial: 0 (tree), -645.8 (global routes)
      - +8.2 (tree), +9.2 (global routes); anchor trial: +6.6 (tree), +8.0 (global routes)
      - 1 before the repairs, none after; anchor trial 71, none after; fence trial 508 (stage stopped)
-     - route stage: 93 router violations after five passes (still running)
+     - route stage: 81 router violations after six passes (stopped)
      - 38,006 (58%, tree)
      - `025-top-tree-spread-repairs <025-top-tree-spread-repairs.rst>`_

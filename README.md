@@ -56,16 +56,15 @@ scan controls free, slew. At the tree stage the memories' clocks settle
 within 13.2 ps of their goal (run 024: 44.4 ps) and the free tree's leaves
 within 15.8 ps of theirs (61.1 ps). On the global routes hold is +9.2 ps at
 FF (run 024: -13.2 ps) and setup -88.4 ps at SS (-94.7 ps); sign-off's
-logic checks pass on that netlist. Its route stage was still running when
-this was written (93 router violations after five passes, all but 14 at
-column 7's east edge), so run 025 has no routed database, sign-off run or
-flat timing yet, and the figures that issue 30 compares are still run
-024's. The credit loop's miss is its placement's: run 024 split its
+logic checks pass on that netlist. Its route stage was stopped after six
+passes (81 router violations, most at column 7's east edge, about 20
+minutes a pass), so run 025 has no routed database, sign-off run or flat
+timing, and the figures that issue 30 compares are still run 024's. The credit loop's miss is its placement's: run 024 split its
 registers 215 um apart, and an anchor of the loop's registers (07a1ecb,
 not yet set at the top) gives the loop +46.5 ps at the placement stage
 (run 024: -44.8 ps), 0.0 ps setup at the tree stage and -67.3 ps setup
 (on other paths) and +8.0 ps hold on the global routes, in a trial that
-was not routed (`runs/025-top-tree-spread-repairs.rst`).
+has not been routed to its end (`runs/025-top-tree-spread-repairs.rst`).
 
 Run 023 (code of fb81013, the RTL before the repair): the top's
 routed database, before the ECO stage, passes sign-off's grid, IR drop
@@ -292,8 +291,8 @@ through the detailed route and the new ECO stage:
   and 395 hold endpoints repaired, setup -88.4 ps, hold +9.2 ps; structure,
   crossings, equiv, rtl and gatesim pass on its netlist. The latest
   registers are now three gated branches that hang on the tree builder's
-  trunk with no chain to shorten. The route stage had not finished when
-  the session's work was landed. Trials on the credit loop's placement:
+  trunk with no chain to shorten. The route stage was stopped after six
+  passes (81 violations, most at column 7's east edge). Trials on the credit loop's placement:
   fences of its 153 registers were too large for the open middle (the
   placer counts the level's whole fixed area against a fence), and an
   anchor of them gives +46.5 ps at the placement stage and -67.3 ps setup
