@@ -221,6 +221,13 @@ than this one, so the route was stopped at 03:48 UTC and the anchored
 trial's global route stage database was given to the route stage instead
 (14 threads). This layout has no routed database.
 
+The anchored placement's route stage ran seven passes in 2 h by 05:48 UTC:
+37,828, 8,598, 7,055, 1,018, 505, 421 and 392 violations. Its last report
+places 335 of them at column 7's east edge again (x 240 to 260 um, y 60 to
+80 um), three to four times as many as this layout's there. It did not end
+within the session and was stopped with it, so it has no routed database
+either. The hot spot, not the tree, now limits both layouts' route stage.
+
 Not run
 -------
 
@@ -229,7 +236,8 @@ Not run
   the credit loop, flat setup, slew pins) are therefore not yet measured on
   this layout.
 * The scan shift simulation and ``make handoff`` on this build.
-* A finished route of the anchored placement (started at 03:48 UTC).
+* A finished route of the anchored placement (seven passes, 392
+  violations, stopped with the session).
 * The tile's stages: its placement and global route stages were rerun in a
   scratch folder with the changed scripts and gave byte-identical
   databases (``global.odb``, ``placed.odb`` and ``grouted.odb``), so its

@@ -452,6 +452,10 @@ runs. The rest, in the order of the work:
   to 676.7 ps, about 45 ps later after the feeds and the tiles' tree load
   the trunk; a lift of such branches works in the first branch balance
   (`clock_branch_lift`) and did not settle in the second.
+* The route at column 7's east edge limits the route stage of both run 025
+  layouts: run 024's placement kept 79 of 93 violations there after four
+  passes, and the anchored placement 335 of 392 after seven (run 025's
+  record); neither route ended in the session.
 * The credit loop's placement: run 024's placement split its registers
   between the west edge and the open middle (-44.8 ps at the placement
   stage at ideal clocks). The anchor of its registers (`place_anchors`,
