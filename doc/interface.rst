@@ -292,8 +292,10 @@ Both resets are synchronized in assertion and in release, in two steps: the
 port that faces the other side is closed first, and the logic behind it is
 cleared one edge later. Zero-delay simulation and the numbers below use the
 edge at which a reset is first sampled low (for ``rst_n``, edge E). A reset
-that is sampled low again at D+1 runs on from the one before: the release
-between them is not seen, and edge E or X stays the first reset's.
+that is sampled low again at D+1 of a reset that was low at an edge runs on
+from it: the release between them is not seen, edge E or X stays the first
+reset's, and D is the second's, or for a pulse the edge that captured it.
+After a pulse, a reset first sampled low at D+1 is a reset of its own.
 
 Core reset (``rst_n``):
 
@@ -346,10 +348,10 @@ anyway; a TABLE_CMD write that the core had already taken has been performed
 once, and one that it had not taken is not performed. A request
 raised while the core is in reset, or in the first cycles after it, waits
 with no acknowledge until the core is out of reset. It is passed at the
-fourth or fifth ``cfg_clk`` edge after the core's edge D+3 (the third to
-fifth after a core reset of one cycle or less: the third when a ``cfg_clk``
-edge falls after ``rst_n`` rises and before the core's edge E+2), and is then
-performed once. The core acts only on a request that it sees rise after its own reset
+third ``cfg_clk`` edge after the core's edge D+3 when a ``cfg_clk`` edge falls
+after ``rst_n`` rises and before the core's edge E+2 (only a reset of two
+cycles or less leaves room for one), and otherwise at the fourth or fifth,
+and is then performed once. The core acts only on a request that it sees rise after its own reset
 has ended, so no request is performed twice.
 
 Requests that meet
