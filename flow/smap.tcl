@@ -65,9 +65,12 @@ set setup_margin 20
 # The credit loop must close in one cycle. Left to the placer, its registers were split between
 # the register port at the west edge and the open middle, and its worst path ran out to the middle
 # and back (430 um, -44.8 ps at the placement stage at ideal clocks, run 024's placement). Its
-# registers, with the configuration registers that it reads, are anchored together at the west
-# end of the open middle, beside column 7 (+46.5 ps at the placement stage, run 025's trial).
-set place_anchors {credit_loop {262 78 10} {u_credit_loop.* active_init* active_rate*
+# registers, with the configuration registers that it reads, are anchored together in the gap
+# between columns 5 and 6, west of the 6/7 pin channel. Anchored at the west end of the open
+# middle instead, beside column 7, the register port's 70-odd nets to them crossed column 7 on
+# M6 with the west columns' read data, and the first global route left 71 tracks over there
+# (run 026); in the gap it left 5, and the loop closed on the global routes (run 027).
+set place_anchors {credit_loop {203 86 7} {u_credit_loop.* active_init* active_rate*
   active_setting* pending_init* pending_rate* pending_setting* pending_valid_reg run_reg
   issuing_reg frame_act_reg decision_valid_reg}}
 set max_layer M7
