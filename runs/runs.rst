@@ -349,3 +349,14 @@ at the fast corner. A dash means the stage had not been reached.
      - route stage: 324 router violations after eleven passes (stopped), 295 at column 7; turned columns: 202 after six passes (probe), 178 at columns 6 and 7
      - 37,990 (58%, tree)
      - `026-top-anchored-route <026-top-anchored-route.rst>`_
+   * - 027
+     - e2e8b8c (credit loop anchored between columns 5 and 6)
+     - ``smap``
+     - from run 026's taps database: placement through the global route stage at 3 threads; logic checks on the global route stage's netlist; flat timing on the global routes; route stage at 12 threads (25 passes, 4 h 4 min); sign-off of the routed database (layout and timing checks), flat timing on its extraction; ECO stage, DRC and LVS not run; trials of routing reserves over column 7, a second anchor place, shared leaf chains and the lift of late clock branches
+     - 0.0 (tree), 0.0 (global routes), -43.4 (routed; sign-off of the routed database, 6 endpoints)
+     - 0 (tree), 0 (global routes), -130.8 (routed)
+     - +5.5 (tree), +8.9 (global routes), -6.1 (routed, and its sign-off, 26 endpoints)
+     - 5 before the repairs, none after; reserve trials 177 and 429 (stopped)
+     - router violations: 6 after the route stage (25 passes, the limit), five of them shorts, at column 7's edges; grid and IR (1.38%) pass at sign-off of the routed database, clocks fail on port skew (83.5 ps); DRC and LVS not run
+     - 38,003 (58%, tree)
+     - `027-top-anchor-between-columns <027-top-anchor-between-columns.rst>`_

@@ -8,7 +8,7 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top of main's committed layout on its global routes, run 026 (standard cells blue, memories orange, tiles green)](runs/images/smap_grouted_026.png)
+![Top of main's committed layout on its global routes, run 027 (standard cells blue, memories orange, tiles green)](runs/images/smap_grouted_027.png)
 
 ## Status
 
@@ -19,32 +19,28 @@ The design is **not signed off**. Release 1.0 is commit 64ec343, and its
 Main carries the register port's reset repair (commits 820a776 and
 b0a97f9). Its tile is run 024's build, byte for byte run 022's, whose
 sign-off run ends `SIGNOFF OPEN` on its control mutants only (run 023,
-tried again on 2026-12-27 with the same result; a `tool:` row). Its top is
-run 026 (code of c7cb1cb), made at 3 threads up to the global route stage.
-At `THREADS=3` the committed flow gives its databases byte for byte through
-the tree stage, and its global route stage was run from that tree stage's
-database with the committed settings. There is no routed or final database
-of it yet.
+12 of 20; tried again in run 027, 13 of 20 against a bar of 14; a `tool:`
+row). Its top is run 027 (code of e2e8b8c), made at 3 threads up to the
+global route stage and routed at 12 threads, with the credit loop's
+registers anchored in the gap between columns 5 and 6. Its first global
+route left 5 tracks over capacity where run 026's layout left 71, and the
+route stage ended at its pass limit (4 h 4 min) with six violations, five
+of them shorts, all at column 7's two edges. The ECO stage has not been
+run on it, so there is no final database.
 
-On its global routes the committed layout has setup -2.8 ps at SS and hold
-+8.0 ps at FF, since the global route stage now repairs setup as well
-(-67.3 ps without that repair, -88.4 ps on the unanchored placement of run
-025). The credit loop closes there at both corners (within the loop
-+50.1 ps at SS and +13.7 ps at FF, into the credit registers +15.4 ps,
-into the pointer +7.0 ps), and flat timing on the same parasitics gives
-setup 0.0 ps at SS and hold +3.1 ps at FF, with the clock's flat skew at
-103.5 ps against a bound of 94. These are estimates on the global router's
-parasitics. Sign-off's logic checks (structure, crossings, equiv, rtl,
-gatesim) pass on that stage's netlist without the setup repair.
-The route stage, started on the database without setup repair (23 cells
-fewer changed), did not end. After eleven passes in 3 h 6 min at 12
-threads it held 324 violations, most of them on and beside column 7, and
-each pass took longer than the one before (6 to 18 minutes), so it was
-stopped. The committed layout therefore has no routed database, sign-off
-run or routed flat timing yet, and the top's figures for a routed database below
-are still those of run 024's layout, the last one routed, whose placement
-split the credit loop's registers. The route at column 7 is the first open
-item.
+The sign-off run of its routed database (layout and timing checks only)
+gives setup -43.4 ps at SS (6 endpoints, into tile 7's row registers),
+hold -6.1 ps at FF (26 endpoints, beat data into column 10's write data)
+and 349 slew pins at SS; DRC and LVS were not run on it. Flat timing of
+the routed database gives setup -43.4 ps at SS and hold -6.1 ps at FF, and
+the credit loop closes within the loop with +117.1 ps at SS and +10.4 ps
+at FF, but its paths out of the pointer into the rotation miss by 41.4 ps
+at SS and 2.2 ps at FF, on a weak driver that the ECO stage would repair.
+The clock's flat skew is 174.2 ps at SS against a bound of 94. Against
+issue 30's figures (run 023's layout): flat setup and the credit loop
+within the loop are better, hold at FF is 0.1 ps worse (-6.1 against
+-6.0 ps), and the slew pins are fewer than run 024's 692 but more than
+run 023's 309.
 
 The table below gives every target with its figure. `runs/runs.rst` lists
 every run, and each record in `runs/` gives the causes, fixes and figures
@@ -96,8 +92,9 @@ judged it (`runs/runs.rst`):
 * The register port's reset repair (run 024).
 * The global route stage repairs slew with the scan controls free, and hold
   (run 025).
-* The credit loop's registers are anchored together at the west end of the
-  open middle during global placement (run 026).
+* The global route stage repairs setup as well (run 026).
+* The credit loop's registers are anchored together in the gap between
+  columns 5 and 6 during global placement (runs 026 and 027).
 * The ECO stage routes the nets that its repairs make, runs a second round
   on its own extraction, and retries its route once with only the named
   pins' nets cleared after DRT-1231 (runs 016 to 023).
@@ -108,16 +105,16 @@ Release 1.0's figures are from its `make signoff` (run 011, 64ec343). For
 main, the tile is run 024's build, judged by run 023's tile sign-off run on
 the same database. The top's figures come from the last layout that was
 routed and signed off (run 024, code of a998f52, routed database before
-the ECO stage) and from the committed layout (run 026, code of c7cb1cb),
-which has been measured on its global routes only. "Global routes" marks
-the global router's parasitics, not extraction.
+the ECO stage) and from the committed layout (run 027, code of e2e8b8c,
+routed database before the ECO stage, sign-off's layout and timing checks
+and flat timing on the route stage's extraction).
 
-| Target | Specification | Release 1.0 (run 011) | Main, routed (run 024) | Main, committed layout (run 026, global routes) |
+| Target | Specification | Release 1.0 (run 011) | Main, routed (run 024) | Main, committed layout (run 027, routed) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps; top -774.4 ps (364 endpoints, after the ECO stage's route) | top -61.1 ps (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | -2.8 ps (`active_rate[1]_reg` into the credit loop's `row[0]_reg`) |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps (11 endpoints) | -14.1 ps (103 endpoints, beat data into column 3's write data); -2.1 ps at TT | +8.0 ps |
-| Credit loop | one cycle at both corners | within the loop +67.0 ps at SS and +6.7 ps at FF; the pointer into the read addresses -517.6 ps at SS and -32.0 ps at FF | within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | within the loop +50.1 ps at SS and +13.7 ps at FF, into credit +15.4 ps, into the pointer +7.0 ps, out of the pointer +24.0 ps at SS |
-| Flat timing (own check, `make flat`) | setup and hold slack >= 0 across the hierarchy | setup -774.4 ps at SS, hold -32.0 ps at FF | setup -83.5 ps at SS (184 endpoints, into the tiles), hold -14.1 ps at FF | setup 0.0 ps at SS (4 lockup latch inputs at 0.0), hold +3.1 ps at FF, `clk` skew 103.5 ps at SS and 73.2 ps at FF (bound 94) |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps; top -774.4 ps (364 endpoints, after the ECO stage's route) | top -61.1 ps (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | -43.4 ps (6 endpoints, `carry_row[84]_reg` into tile 7's `slice_row[84]_reg`) |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps (11 endpoints) | -14.1 ps (103 endpoints, beat data into column 3's write data); -2.1 ps at TT | -6.1 ps (26 endpoints, beat data into column 10's write data); TT passes |
+| Credit loop | one cycle at both corners | within the loop +67.0 ps at SS and +6.7 ps at FF; the pointer into the read addresses -517.6 ps at SS and -32.0 ps at FF | within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | within the loop +117.1 ps at SS and +10.4 ps at FF, into credit +32.1 ps, into the pointer +96.9 ps; out of the pointer -41.4 ps at SS and -2.2 ps at FF (into the rotation) |
+| Flat timing (own check, `make flat`) | setup and hold slack >= 0 across the hierarchy | setup -774.4 ps at SS, hold -32.0 ps at FF | setup -83.5 ps at SS (184 endpoints, into the tiles), hold -14.1 ps at FF | setup -43.4 ps at SS (9 endpoints), hold -6.1 ps at FF (26 endpoints), `clk` skew 174.2 ps at SS and 91.4 ps at FF (bound 94) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | 76.5 GBd (bench `test=workload`, run 024) | RTL unchanged |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | 100% | RTL unchanged |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles (`make latency`) | 10 cycles | RTL unchanged |
@@ -125,13 +122,13 @@ the global router's parasitics, not extraction.
 | Outline | 6:1 | 635.040 x 105.840 um (6.000), fixed | the same | the same |
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | the same | the same |
 | SLVT share | at most 35% at each level | tile 0.10%; top 0.73% (415 of 56,753 cells) | not measured | not measured |
-| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% | VDD 1.42% (9.97 mV), VSS 1.30% | not measured |
-| Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`, with 1,260 router violations after the ECO stage | routing fails on one M4 spacing marker at column 7 | route stage not ended (324 violations after 11 passes) |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); 363 slew pins and 17 capacitance pins at SS; crossings pass | DRC and LVS pass; 692 slew pins at SS (the scan enable tree); crossings pass on the global route stage's netlist | crossings and the other logic checks pass on the global route stage's netlist; the rest not measured |
+| Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% | VDD 1.42% (9.97 mV), VSS 1.30% | VDD 1.38% (9.66 mV), VSS 1.29% (9.03 mV) |
+| Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`, with 1,260 router violations after the ECO stage | routing fails on one M4 spacing marker at column 7 | routing fails: six router violations after the route stage (25 passes, the limit), five of them shorts, at column 7's edges |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); 363 slew pins and 17 capacitance pins at SS; crossings pass | DRC and LVS pass; 692 slew pins at SS (the scan enable tree); crossings pass on the global route stage's netlist | 349 slew pins at SS (worst 474.7 ps); crossings and the other logic checks pass on the global route stage's netlist; DRC and LVS not run |
 | Clocks | port skew 47.05 ps, clock slew 60 ps at TT | top 131.5 ps port skew at SS, 319.9 ps clock slew at TT | port skew 42.4 ps, clock slew 36.1 ps (both pass) | not measured |
-| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 170.9 mW (estimate) | not measured |
+| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 170.9 mW (estimate) | 170 mW (estimate) |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | top 38,224 at synthesis | the same netlist |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20; tile 29 of 30 and 13 of 20 (`tool:` row) | top 30 of 30 and 19 of 20; tile 12 of 20 (run 023, and again on 2026-12-27; `tool:` row) | RTL unchanged |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20; tile 29 of 30 and 13 of 20 (`tool:` row) | top 30 of 30 and 19 of 20; tile 12 of 20 (run 023), 13 of 20 (run 027's retry; `tool:` row) | RTL unchanged |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | top 100% and 100% | RTL unchanged |
 | Scan chains | 8 a tile, 9 at the top | tile: 8 chains, 1,293 flops; top: 9 chains through the tiles' chains, 18,699 flops, shifted through on the final netlists (`make scan-shift`) | not run | not run |
 
@@ -143,12 +140,17 @@ runs. The rest, in the order of the work:
 * Issue 30: the figures of run 024's layout behind run 023's (hold at FF
   -14.1 against -6.0 ps, the credit loop within the loop -17.2 against
   +62.1 ps at SS, flat setup -83.5 against -73.4 ps, 692 against 309 slew
-  pins at SS). The causes found in run 024's tree and repairs are mended
-  (run 025), and the credit loop's registers are anchored (run 026), but
-  none of the four figures has been measured on a routed database of the
-  committed flow, because its route stage does not end (next item).
+  pins at SS). On run 027's routed database, before the ECO stage: the
+  credit loop within the loop +117.1 ps at SS and +10.4 ps at FF and flat
+  setup -43.4 ps meet them; hold at FF is -6.1 ps (0.1 ps short of -6.0)
+  and 349 pins are over the slew limit (40 more than 309); the loop's paths
+  out of the pointer into the rotation miss (-41.4 ps at SS). The ECO
+  stage, which repairs slew, setup and hold on the routed parasitics, has
+  not been run on this layout, and the router's six violations at column 7
+  are left.
 
-* The ECO stage has not been run on main's top since run 023. Its repairs
+* The ECO stage has not been run on main's top since run 023, and not on
+  run 027's routed database. Its repairs
   close setup and hold on their own estimates, but since run 021 its
   incremental route stopped on DRT-1231 (a pin without an access point) in
   its first passes, on nets it had not touched, and then went on from the
@@ -161,37 +163,46 @@ runs. The rest, in the order of the work:
   across the macro, because column 7's pins face column 6. Most of these
   nets start at the memories' read data pins, which lie in the lowest 9 um
   of each macro's pin edge, so they crowd M6 over the lowest rows of column
-  7 and the band just below it. Every route stage since run 019 left its
-  last violations there. Run 024's layout routed to one marker in 24 passes,
-  but run 026's anchored layout added about 60 nets over column 7 (502
-  against 443) and held 324 violations after eleven passes, 295 of them
-  within x 240 to 256 um and y 60 to 80 um. A trial with
-  columns 7 and 8 turned to face the open middle (run 026's record) left
-  14 tracks over on the first global route instead of 71, and 202
-  violations after six passes of the route stage instead of 505, but 178
-  of them still lay at columns 6 and 7, and the pointer's paths into the
-  east columns' read addresses lost 68 ps. It is not in main: it does not
-  clear the hot spot, and the specification places the columns in facing
-  pairs (section Floorplan), which the floorplan check holds.
+  7. Every route stage since run 019 left its last violations there. Run
+  026's anchor at the west end of the open middle brought the register
+  port's nets over column 7 as well (71 tracks over on the first global
+  route, 324 violations after eleven passes); with the anchor between
+  columns 5 and 6 (run 027) the first global route left 5 tracks over and
+  the route stage fell to 97 violations in seven passes and to six at its
+  pass limit, all over the lowest 4 um of column 7's edges; from the
+  eighth pass two of every three passes ran on about one thread, 2 to 27
+  minutes each, so the stage took 4 h 4 min. Reserves of M6 over
+  column 7 (50% over its lowest 12 um, 35% over all of it) overflowed the
+  global route (177 and 429 tracks over), and turning columns 7 and 8 to
+  face the open middle (run 026) only halved the hot spot, against the
+  specification's facing pairs (section Floorplan).
 * Clock skew. A gate's clock pin stands 150 to 200 ps before its registers'
   leaves, so the core's logic reset reaches the gates' enables with that
   much less of the cycle; on run 026's global routes those paths missed by
-  up to 67.3 ps until the stage's setup repair resized their drivers. The
-  gated branches `u_window.g_chunk[10]`, `u_rotate.g_register[7]` and `[8]`
-  stay about 45 ps late after the second branch balance (run 025), and a
-  lift of such branches works in the first balance only
-  (`clock_branch_lift`). Flat timing puts the clock's skew at 103.5 ps at
-  SS on run 026's global routes (bound 94).
-* The scan enable tree's slew: 692 pins over the limit at SS on run 024's
-  routed database. The global route stage now repairs slew with the scan
-  controls free (run 025: 105 nets on the unanchored placement, 180 on the
-  anchored one), which has not yet been judged on a routed database.
+  up to 67.3 ps until the stage's setup repair resized their drivers. On
+  run 027's global routes flat timing puts the clock's skew at 172.0 ps at
+  SS (bound 94; run 026: 103.5 ps): the second branch balance ended
+  114.5 ps off its target, with the gates of `u_carry.g_chunk[8]` to
+  `[10]`, `u_rotate.g_register[6]` to `[10]` and `u_window.g_chunk[8]`
+  95 to 115 ps late at the end of the tree builder's delay buffers, on nets
+  that the memories' feeds load too. In a trial on run 027's placement the
+  lift of late branches in the first balance (`clock_branch_lift`, not set
+  by the top) brought the second balance to 57.5 ps off and the flat skew
+  on the global routes to 134.6 ps at SS and 81.0 ps at FF, but left setup
+  -19.3 ps there; it is not in the committed layout, whose route stage had
+  started. The routed database's flat skew is 174.2 ps at SS, and its
+  sign-off port skew 83.5 ps at SS (limit 47.05; `carry_bits[656]_reg` on
+  `u_carry.g_chunk[10]`'s late branch), a `smap:clocks` row again.
+* Slew: 349 pins over the limit at SS on run 027's routed database (692
+  on run 024's, the scan enable tree; worst now `_38563_/Y`, 474.7 ps), with
+  the global route stage repairing slew with the scan controls free (run
+  025); the ECO stage's repairs have not been run on it.
 * The scan path from a lockup latch into the next branch's first scan
   input, which functional mode times at half a period (run 023: -68.0 ps
   routed). A latch placed beside the next branch's first flop fixed every
   such path at the tree stage in run 023's trial, once the memories' feeds
   follow the tree that it gives.
-* The tile's control mutants (12 of 20, bar 14): a `tool:` row in
+* The tile's control mutants (13 of 20 in run 027's retry, bar 14): a `tool:` row in
   `signoff/pending`; `make gating` and `make mutant-proofs` stand in for it,
   for all nine survivors seen so far.
 * A full `make signoff` of main from a clean checkout, with the ECO stage,
