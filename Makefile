@@ -119,7 +119,7 @@ build/$(2)/routed.odb: build/$(2)/routed.stamp
 # The ECO stage rewrites the final products even when it finds nothing to repair. Its first round
 # asks for a second (the file eco_round2) when its own extraction still shows a miss; the first
 # round's products are then kept as eco1.*.
-build/$(2)/final.stamp: build/$(2)/routed.odb flow/eco.tcl $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
+build/$(2)/final.stamp: build/$(2)/routed.odb flow/eco.tcl flow/eco_access.py $(FLOW_STAGE) flow/$(2).tcl constraints/$(2).sdc $(4) FORCE
 	$$(stamp)
 build/$(2)/final.odb: build/$(2)/final.stamp
 	$$(call openroad_stage,$(2),eco,final)

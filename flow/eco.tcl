@@ -256,6 +256,47 @@ if {$touched > 0} {
     set eco_pin_retries 1
   }
   set from_guides [expr {$touched > $eco_incremental_route_limit}]
+  # Wires that the router cannot read back
+  # The router stops with DRT-1231 on a wire from the database that ends on a pin in a worker's
+  # box holding none of the pin's access points (flow/eco_access.py gives the case of both stops
+  # in run 027's first round), and the new cells can move the access points of their neighbours'
+  # pins. So before a route that keeps wires, flow/eco_access.py runs pin access on the repaired
+  # database in a process of its own and names every wired net with such a pin, and those nets
+  # lose their wires, to be routed from their guides.
+  if {!$from_guides} {
+    file mkdir $out/logs
+    set access_db $out/eco_access.odb
+    set access_list $out/reports/$tag.access.txt
+    file delete $access_list
+    write_db $access_db
+    if {[catch {exec env ECO_ACCESS_DB=$access_db ECO_ACCESS_OUT=$access_list THREADS=$::env(THREADS) \
+        openroad -python -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_access.py \
+        > $out/logs/$tag.access.log 2>@1} message]} {
+      error "eco: flow/eco_access.py failed ($message); see $out/logs/$tag.access.log"
+    }
+    file delete $access_db
+    set stream [open $access_list]
+    set named_nets [dict create]
+    set reasons [dict create moved 0 end 0]
+    foreach line [split [string trim [read $stream]] \n] {
+      if {$line eq ""} continue
+      lassign $line inst_name term_name net_name reason
+      dict lappend named_nets $net_name $inst_name/$term_name
+      dict incr reasons [lindex [split $reason :] 0]
+    }
+    close $stream
+    dict for {net_name pins} $named_nets {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "eco: no net $net_name, named by flow/eco_access.py for [join $pins {, }]"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict get $reasons moved] pins with a moved access point and [dict get $reasons end] with a wire end away from it; the wires of their [dict size $named_nets] nets removed, to route them from their guides"
+    fail_on_unrouted $block guides "after the named nets lost their wires"
+  }
   set pin_retries 0
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin

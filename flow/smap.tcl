@@ -144,4 +144,13 @@ set route_end_iteration 24
 # touched 996 nets and the second 112.
 set eco_repairs 1
 set eco_route_congestion_iterations 5
+# Up to 1,000 touched nets, the ECO stage's route keeps the other nets' wires. A route of every
+# net from its guide takes as long as the route stage (4 h 4 min at 12 threads in run 027), while
+# run 022's incremental route, with 266 nets touched, ran its passes over the whole block in 16
+# minutes each; run 023's first round touched 681 nets.
+set eco_incremental_route_limit 1000
+# A stop on DRT-1231 clears the named pin's net and starts the route again with the other wires
+# kept, up to eight times, before every net is routed from its guide: in run 027's first round
+# the stop came 8 minutes into the first pass (g_tile[1].slice_groups[75]_reg/SE).
+set eco_pin_retries 8
 set fill_cells {FILLER FILLERxp5}
