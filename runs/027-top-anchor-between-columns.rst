@@ -7,7 +7,10 @@ over column 7 to their sources, judges five changes at the global route
 (two placements of the anchor, two routing reserves over column 7 and a
 change to the clock tree's leaves), takes the one that clears the hot
 spot's first global route (commit e2e8b8c), routes it, and signs off the
-routed database's layout and timing. The RTL and the tile are run 024's.
+routed database's layout and timing. It then finds why the ECO stage's
+route has stopped on DRT-1231 since run 021, clears those wires before
+the route (commit a493af2), runs the stage's first round, and signs off
+its final database. The RTL and the tile are run 024's.
 
 Nets over column 7
 ------------------
@@ -347,6 +350,223 @@ by 0.1 ps and the slew pins by 40. Out of the pointer the loop misses by
 41.4 ps at SS, and the port skew now fails. None of these has been through
 the ECO stage.
 
+ECO stage
+---------
+
+``flow/eco.tcl`` (first round) at 12 threads on the routed database, in
+``build/s027``. Its repairs on the route stage's extraction are the same
+in both starts below: ``repair_design`` (scan controls free) found 157
+slew misses and inserted 74 buffers on 134 nets and resized 23 cells,
+``repair_timing`` repaired 4 setup endpoints (2 buffers, 3 cells to a
+faster threshold), ``repair_hold`` inserted 51 hold buffers, and the
+second setup and hold passes found nothing. On its own estimates the
+repaired design has setup 0.0 ps at SS and hold +5.0 ps at FF. The
+legalizer moved the 153 new and resized cells by 6.6 um at most, and 303
+nets were touched, so the route keeps the other nets' wires.
+
+First start (18:43 UTC, code of 58b3b98 with an uncommitted first form
+of the check below that compared preferred access points only; it cleared
+2 nets). The route stopped twice on DRT-1231, on pins that no repair had
+touched::
+
+    [ERROR DRT-1231] Pin g_tile\[1\].slice_groups\[75\]_reg/SE does not have access point
+    eco: route attempt 1 stopped at g_tile\[1\].slice_groups\[75\]_reg/SE (DRT-1231); the wires of net15801 removed, to route again with the other wires kept
+    [ERROR DRT-1231] Pin carry_bits\[270\]_reg/SI does not have access point
+    eco: route attempt 2 stopped at carry_bits\[270\]_reg (DRT-1231); the wires of all 57035 routed nets removed, to route every net from its guide
+
+the first at 50% of the first pass, the second in the second pass (the
+second attempt's first pass had left 9,452 violations). The route from
+the guides that followed would have taken as long as the route stage, so
+it was stopped.
+
+Both pins are scan registers' (``SDFHx1``) whose SE or SI pin has a bar on
+M2 as well as its M1 shapes. In the routed database each net's wire on M2
+is held in two pieces split exactly on a global-route cell line
+(x 215.460 um and 260.490 um), and the split lies on that pin's M2 bar,
+while the pin's access point (x 215.469 um for the SE pin) is in the cell
+on the other side of the line. The router finds a pin through any wire
+end on its shape inside a worker's box, and stops when none of the pin's
+access points lie in that box (FlexDRWorker's net setup); its boxes are
+made of whole cells, so the box that ends on the line holds the wire's
+end and no access point. The route stage starts from the guides and has
+no such wire to read. A trial of the idea that pin access moves
+the points of untouched pins (it runs the router's pin access again on
+the unchanged routed database, and on a copy with one inverter moved by
+one site) gave the same preferred point on all 168,412 pins of the
+unchanged copy and 4 moved pins on the other (the inverter's and its
+neighbour ``hold16558``'s), and in this round it found 2 moved pins, not
+the two that stopped the router.
+
+Commit a493af2 adds ``flow/eco_access.py``: before a route that keeps
+wires, the stage writes the repaired database, and the script runs pin
+access on it in a process of its own and names every wired net with a pin
+whose preferred access point moved, or on whose shape a wire piece ends
+away from every via in a global-route cell (a point on a line is in both)
+that does not hold the pin's preferred point. Those nets lose their wires
+and are routed from their guides. On the routed database it names 1,104
+pins on 740 nets (516 SI, 501 SE and 82 D pins of ``SDFHx1``, 5 clock
+pins of ``ICGx1``, all on M2), among them both pins that stopped the
+router. The test knows only the preferred point, so it also names pins
+whose other access points would have served.
+
+Second start (code of a493af2, 19:42 UTC, 5,266 s, peak 35.9 GB). Pin
+access named 2 moved pins and 1,098 wire ends, and the wires of their 736
+nets were removed. The route ran without a stop::
+
+    pass  kind              violations  elapsed
+       0  optimization          12,013  0:15:22
+       1  optimization           1,581  0:14:46
+       2  optimization           1,205  0:06:59
+       3  optimization              52  0:05:43
+       4  guides tiles              18  0:03:52
+       5  guides tiles               8  0:03:24
+       6  guides tiles               8  0:02:33
+       7  stubborn tiles             3  0:09:04
+       9  stubborn tiles             2  0:05:11
+      11  stubborn tiles             2  0:03:15
+      16  stubborn tiles             1  0:03:46
+      21  stubborn tiles             0  0:03:13
+
+(passes that left the count unchanged in under a minute are left out).
+The six violations that the route stage had left at column 7's edges are
+gone. On its own extraction the round ends at setup -53.1 ps at SS (TNS
+-58.8 ps), hold +4.1 ps at FF, and 147 slew misses with the scan controls
+free, so it asks for a second round. Its products were kept as
+``eco1.*``.
+
+The second round (same code) repaired 68 slew nets with 3 buffers, 3 setup
+endpoints (2 cells resized) and 2 hold endpoints (2 buffers) on the first
+round's extraction, touched 16 nets, and cleared 677 nets named by
+``flow/eco_access.py`` (2 moved pins, 1,055 wire ends). Its route was at
+2,525 violations, 60% into its first pass, when the kernel's
+out-of-memory killer stopped it (after 1,113 s, at 34.2 GB resident),
+with the first round's sign-off run beside it. It was not started again,
+for time, so the final database of this run is the first round's, and the
+figures below are of ``eco1.*``. A ``make`` from an empty build would run
+the second round on these misses.
+
+.. image:: images/smap_final_027.png
+   :alt: Top after the first ECO round of run 027
+
+Sign-off of the final database
+------------------------------
+
+In a scratch clone of a493af2 with the first round's ``eco1.*`` standing
+as the final products and a GDS merged from its DEF (``signoff run
+signoff/smap.toml --only lock,layout,timing -j 3``, niced, 1,687 s)::
+
+    PASS  placement    4 of 4 items passed, 90 s
+    PASS  power        4 of 4 items passed, 463 s
+    PASS  grid         7 of 7 items passed, 484 s
+    PASS  macros       15 of 15 items passed, 495 s
+    OPEN  electrical   7 of 13 items passed, 593 s
+            fail slew/func/SS: 129 pins over; worst _61372_/A 0.5207 ns (at most 0.32), _55968_/A 0.5199 ns (at most 0.32)
+            fail slew/func/TT: 64 pins over; worst _61372_/A 0.514 ns (at most 0.32), _55968_/A 0.5131 ns (at most 0.32)
+            fail slew/func/FF: 66 pins over; worst _61372_/A 0.5139 ns (at most 0.32), _55968_/A 0.5129 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 593 s
+    PASS  corners      11 of 11 items passed, 594 s
+    OPEN  slack        38 of 39 items passed, 594 s
+            fail setup/func/SS: -0.053107 ns (at least 0), carry_row[84]_reg/QN to g_tile[7].slice_row[84]_reg/D; 3 of 20900 endpoints miss, by 0.05879 ns in all
+    PASS  ir           2 of 2 items passed, 865 s
+    FAIL  routing      6 of 7 items passed, 1130 s
+            fail pending/*: nothing fails under the pending row smap:routing: remove the row
+    OPEN  clocks       14 of 16 items passed, 1683 s
+            fail port_skew/func/SS/clk: 0.083949 ns (at most 0.04705), carry_bits[656]_reg/CLK at 0.6241, mean 0.5402; 2 of 1050 port registers over
+            fail port_skew/func/TT/clk: 0.057808 ns (at most 0.04705), carry_bits[656]_reg/CLK at 0.4687, mean 0.4109; 1 of 1050 port registers over
+    PASS  exceptions   3 of 3 items passed, 1684 s
+    PASS  constrained  19 of 19 items passed, 1684 s
+    PASS  sdc          21 of 21 items passed, 1687 s
+    SIGNOFF FAIL smap (not signed off): 11 passed; failed: routing; open: slack, clocks, electrical
+
+(the shift mode's slew items, the same pins, are left out). Hold passes at
+every corner (+4.1 ps at FF), the router's markers are gone, and the
+routing check fails only on its pending row, which ``signoff/pending`` now
+drops. The setup miss is the path that the routed database also missed
+(-43.4 ps): ``carry_row[84]_reg`` runs through the route stage's hold
+cell ``hold19817`` (110.6 ps) and a chain of placement buffers, one of
+them ``place8939``, a ``BUFx2`` (swapped by the round's setup repair from
+the L to the SL threshold) that drives 27 fF in 236.9 ps, into tile 7. The worst slew pins, ``_61372_/A`` and ``_55968_/A``,
+are two of the three loads of net19882, which the long-wire buffer
+``wire19893`` (``BUFx16f``) drives. IR drop is 1.38% on VDD (9.66 mV),
+and the power estimate 170.5 mW. The port skew is the late gated branch
+of section The layout (run 027), unchanged by the ECO stage.
+
+Sign-off's logic checks on the same netlist, in a scratch clone
+(``--only lock,gatesim,equiv,rtl,structure,crossings -j 2``)::
+
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 50 s
+    PASS  crossings    7 of 7 items passed, 58 s
+    PASS  rtl          6 of 6 items passed, 240 s
+    PASS  gatesim      24 of 24 items passed, 305 s
+
+DRC and LVS of the same database and GDS, in the same clone
+(``--only lock,drc,lvs -j 3``, niced)::
+
+    PASS  lvs          7 of 7 items passed, 367 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_128x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: smap_tile
+    PASS  drc          3 of 3 items passed, 2662 s
+            note: the deck ran on 141 of the die's 704 windows; --seed draws others
+            note: 119084 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Flat timing of the final database
+---------------------------------
+
+``tests/flat/flat_timing.tcl`` at each corner (2 threads, niced) with
+``TOP_NETLIST=build/s027/eco1.v`` and ``TOP_SPEF=build/s027/eco1.spef``::
+
+    flat slow func: setup WNS -53.1 ps, TNS -58.8 ps, 6 violating, tiles: into 70.3, out of 83.9, load 146 s
+    clock slow: clk skew 175.3 ps (bound 94), insertion 506 to 681 ps; cfg_clk skew 14.5 ps (bound 500), insertion 134 to 148 ps
+    credit slow setup: within the loop 116.9, into credit 32.4, out of credit 116.9, into pointer 97.5, out of pointer -0.4, into issue 124.6, out of issue 117.3, into mode 257.0, out of mode 422.6 ps
+    flat slow func: FAIL, 3 failed checks, 204 s
+    flat fast func: hold WNS 3.3 ps, TNS 0.0 ps, 0 violating, tiles: into 3.3, out of 60.8, load 145 s
+    clock fast: clk skew 92.4 ps (bound 94), insertion 322 to 414 ps; cfg_clk skew 5.2 ps (bound 500), insertion 79 to 84 ps
+    credit fast hold: within the loop 10.5, into credit 11.7, out of credit 11.7, into pointer 10.5, out of pointer 6.3, into issue 19.9, out of issue 19.9, into mode 11.4, out of mode 18.5 ps
+    flat fast func: PASS, 203 s
+
+The ECO stage took the path out of the pointer from -41.4 to -0.4 ps at
+SS (now ``decision_shift[16]_reg`` into ``rotate_bits[103]_reg``) and
+from -2.2 to +6.3 ps at FF, so the credit loop misses one cycle at SS by
+0.4 ps on that path alone. Flat hold passes. The ``clk`` skew at SS,
+175.3 ps against 94, is the late gated branches' as before.
+
+Against issue 30's figures (run 023's routed database before its ECO
+stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 023
+     - Run 027, routed
+     - Run 027, first ECO round
+   * - Hold at FF, sign-off (ps)
+     - -6.0, 16 endpoints
+     - -6.1, 26 endpoints
+     - +4.1, none
+   * - Credit loop within the loop, SS / FF (ps)
+     - +62.1 / -2.4
+     - +117.1 / +10.4
+     - +116.9 / +10.5
+   * - Into the credit registers, SS (ps)
+     - not recorded
+     - +32.1
+     - +32.4
+   * - Flat setup at SS (ps)
+     - -73.4
+     - -43.4
+     - -53.1
+   * - Pins over the slew limit at SS
+     - 309
+     - 349
+     - 129
+
+Every row meets the issue's figure. The leaves' spread, which the issue
+names as the cause, is not mended: port skew and the flat ``clk`` skew
+at SS still fail on the late gated branches.
+
 Trial: the lift of late branches
 --------------------------------
 
@@ -411,13 +631,12 @@ gating``'s and ``make mutant-proofs``' lists, so the row stays.
 Not run
 -------
 
-* The ECO stage on the routed database, and so a final database and its
-  sign-off.
-* DRC and LVS of the routed database (``--only lock,drc,lvs``), which did
-  not fit in the session; with five shorts left LVS would not be expected
-  to pass.
+* The ECO stage's second round, which ran out of memory (section ECO
+  stage), and so a sign-off of its database.
+* DRC on the die's other 563 windows (the command ran its deck on 141 of
+  704, and draws others with ``--seed``).
 * A route stage with a reserve of M6 over column 7's lowest rows only,
-  where the last violations lie. Judged at the global route (30% of M6
+  where the route stage's last violations lie. Judged at the global route (30% of M6
   over x 243 to 253, y 70 to 77 um, from this run's ``cts.odb`` at 3
   threads, scratch clone): 4 tracks over on the first route (M2 3, M4 1,
   M6 none), none after the repairs, setup 0.0 ps at SS and hold +9.0 ps at

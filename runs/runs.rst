@@ -350,13 +350,13 @@ at the fast corner. A dash means the stage had not been reached.
      - 37,990 (58%, tree)
      - `026-top-anchored-route <026-top-anchored-route.rst>`_
    * - 027
-     - e2e8b8c (credit loop anchored between columns 5 and 6)
+     - e2e8b8c (credit loop anchored between columns 5 and 6); a493af2 (ECO stage clears the wires that the router cannot read back)
      - ``smap``
-     - from run 026's taps database: placement through the global route stage at 3 threads; logic checks on the global route stage's netlist; flat timing on the global routes; route stage at 12 threads (25 passes, 4 h 4 min); sign-off of the routed database (layout and timing checks), flat timing on its extraction; ECO stage, DRC and LVS not run; trials of routing reserves over column 7, a second anchor place, shared leaf chains and the lift of late clock branches
-     - 0.0 (tree), 0.0 (global routes), -43.4 (routed; sign-off of the routed database, 6 endpoints)
-     - 0 (tree), 0 (global routes), -130.8 (routed)
-     - +5.5 (tree), +8.9 (global routes), -6.1 (routed, and its sign-off, 26 endpoints)
+     - from run 026's taps database: placement through the global route stage at 3 threads; logic checks on the global route stage's netlist; flat timing on the global routes; route stage at 12 threads (25 passes, 4 h 4 min); sign-off of the routed database (layout and timing checks), flat timing on its extraction; ECO stage's first round at 12 threads (first start stopped on DRT-1231, second start with a493af2 routed to no violation); sign-off of its final database (layout, timing and logic checks, DRC and LVS) and flat timing on it; the second round ran out of memory; trials of routing reserves over column 7, a second anchor place, shared leaf chains and the lift of late clock branches
+     - 0.0 (tree), 0.0 (global routes), -43.4 (routed; sign-off of the routed database, 6 endpoints), -53.1 (first ECO round, sign-off, 3 endpoints)
+     - 0 (tree), 0 (global routes), -130.8 (routed), -58.8 (first ECO round)
+     - +5.5 (tree), +8.9 (global routes), -6.1 (routed, and its sign-off, 26 endpoints), +4.1 (first ECO round, sign-off; passes at every corner)
      - 5 before the repairs, none after; reserve trials 177 and 429 (stopped)
-     - router violations: 6 after the route stage (25 passes, the limit), five of them shorts, at column 7's edges; grid and IR (1.38%) pass at sign-off of the routed database, clocks fail on port skew (83.5 ps); DRC and LVS not run
+     - router violations: 6 after the route stage (25 passes, the limit), five of them shorts, at column 7's edges; grid and IR (1.38%) pass at sign-off of the routed database, clocks fail on port skew (83.5 ps); first ECO round: no router violation, routing passes, port skew 83.9 ps, 129 slew pins at SS, DRC (141 of 704 windows) and LVS pass
      - 38,003 (58%, tree)
      - `027-top-anchor-between-columns <027-top-anchor-between-columns.rst>`_

@@ -8,7 +8,7 @@ bits from an elastic buffer of sixteen SRAM macros and maps one 12-bit or
 8D4 shaping. The 72 lanes sit in eight identical tiles (`smap_tile`) in one
 row along the south edge of the top (`smap`).
 
-![Top of main's committed layout on its global routes, run 027 (standard cells blue, memories orange, tiles green)](runs/images/smap_grouted_027.png)
+![Top of main's committed layout after its first ECO round, run 027 (standard cells blue, memories orange, tiles green)](runs/images/smap_final_027.png)
 
 ## Status
 
@@ -20,27 +20,34 @@ Main carries the register port's reset repair (commits 820a776 and
 b0a97f9). Its tile is run 024's build, byte for byte run 022's, whose
 sign-off run ends `SIGNOFF OPEN` on its control mutants only (run 023,
 12 of 20; tried again in run 027, 13 of 20 against a bar of 14; a `tool:`
-row). Its top is run 027 (code of e2e8b8c), made at 3 threads up to the
-global route stage and routed at 12 threads, with the credit loop's
-registers anchored in the gap between columns 5 and 6. Its first global
-route left 5 tracks over capacity where run 026's layout left 71, and the
-route stage ended at its pass limit (4 h 4 min) with six violations, five
-of them shorts, all at column 7's two edges. The ECO stage has not been
-run on it, so there is no final database.
+row). Its top is run 027: made at 3 threads up to the global route stage
+(code of e2e8b8c, the credit loop's registers anchored in the gap between
+columns 5 and 6), routed at 12 threads (six router violations left at
+column 7's edges), and taken through the first round of the ECO stage at
+12 threads (code of a493af2). That round's route ended with no router
+violation. It asked for a second round; the second round ran out of
+memory beside a sign-off run and was not started again, so the final
+database is the first round's (`eco1.*` in the run's build folder).
 
-The sign-off run of its routed database (layout and timing checks only)
-gives setup -43.4 ps at SS (6 endpoints, into tile 7's row registers),
-hold -6.1 ps at FF (26 endpoints, beat data into column 10's write data)
-and 349 slew pins at SS; DRC and LVS were not run on it. Flat timing of
-the routed database gives setup -43.4 ps at SS and hold -6.1 ps at FF, and
-the credit loop closes within the loop with +117.1 ps at SS and +10.4 ps
-at FF, but its paths out of the pointer into the rotation miss by 41.4 ps
-at SS and 2.2 ps at FF, on a weak driver that the ECO stage would repair.
-The clock's flat skew is 174.2 ps at SS against a bound of 94. Against
-issue 30's figures (run 023's layout): flat setup and the credit loop
-within the loop are better, hold at FF is 0.1 ps worse (-6.1 against
--6.0 ps), and the slew pins are fewer than run 024's 692 but more than
-run 023's 309.
+The sign-off run of that database (layout and timing checks) ends
+`SIGNOFF FAIL`: setup -53.1 ps at SS (3 endpoints, `carry_row[84]_reg`
+into tile 7 through a hold cell and a weak placement buffer), 129 slew
+pins at SS, port skew 83.9 ps at SS against 47.05, and the routing check
+failing only on its pending row, which is now dropped. Hold passes at
+every corner (+4.1 ps at FF), every other routing item (no open, short
+or rule marker), IR drop, power, the grid, macros and the SDC checks
+pass. Sign-off's logic checks (structure,
+crossings, equivalence, RTL and gate-level simulation) pass on its
+netlist, and so do DRC (on the 141 of the die's 704 windows that the
+command draws) and LVS (metal and vias traced to the cells' pins; the kit
+has no LVS deck). Flat timing
+of the same database gives setup -53.1 ps at SS, hold +3.3 ps at FF,
+`clk` skew 175.3 ps at SS (bound 94) and 92.4 ps at FF; the credit loop
+closes within the loop with +116.9 ps at SS and +10.5 ps at FF, and
+misses one cycle at SS by 0.4 ps, on one path out of the pointer into
+the rotation. Every figure of issue 30 (run 023's layout) is met; the
+spread of the clock tree's leaves that it names as the cause is not
+mended.
 
 The table below gives every target with its figure. `runs/runs.rst` lists
 every run, and each record in `runs/` gives the causes, fixes and figures
@@ -96,25 +103,27 @@ judged it (`runs/runs.rst`):
 * The credit loop's registers are anchored together in the gap between
   columns 5 and 6 during global placement (runs 026 and 027).
 * The ECO stage routes the nets that its repairs make, runs a second round
-  on its own extraction, and retries its route once with only the named
-  pins' nets cleared after DRT-1231 (runs 016 to 023).
+  on its own extraction, and retries its route with only the named pins'
+  nets cleared after DRT-1231 (runs 016 to 023); before its route it
+  clears the wires that the router could not read back (run 027).
 
 ## Targets and results
 
 Release 1.0's figures are from its `make signoff` (run 011, 64ec343). For
 main, the tile is run 024's build, judged by run 023's tile sign-off run on
 the same database. The top's figures come from the last layout that was
-routed and signed off (run 024, code of a998f52, routed database before
-the ECO stage) and from the committed layout (run 027, code of e2e8b8c,
-routed database before the ECO stage, sign-off's layout and timing checks
-and flat timing on the route stage's extraction).
+routed and signed off before this one (run 024, code of a998f52, routed
+database before the ECO stage) and from the committed layout (run 027:
+code of e2e8b8c to the route stage and of a493af2 for the ECO stage's
+first round, whose final database the sign-off run and flat timing
+judged).
 
-| Target | Specification | Release 1.0 (run 011) | Main, routed (run 024) | Main, committed layout (run 027, routed) |
+| Target | Specification | Release 1.0 (run 011) | Main, routed (run 024) | Main, committed layout (run 027, first ECO round) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps; top -774.4 ps (364 endpoints, after the ECO stage's route) | top -61.1 ps (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | -43.4 ps (6 endpoints, `carry_row[84]_reg` into tile 7's `slice_row[84]_reg`) |
-| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps (11 endpoints) | -14.1 ps (103 endpoints, beat data into column 3's write data); -2.1 ps at TT | -6.1 ps (26 endpoints, beat data into column 10's write data); TT passes |
-| Credit loop | one cycle at both corners | within the loop +67.0 ps at SS and +6.7 ps at FF; the pointer into the read addresses -517.6 ps at SS and -32.0 ps at FF | within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | within the loop +117.1 ps at SS and +10.4 ps at FF, into credit +32.1 ps, into the pointer +96.9 ps; out of the pointer -41.4 ps at SS and -2.2 ps at FF (into the rotation) |
-| Flat timing (own check, `make flat`) | setup and hold slack >= 0 across the hierarchy | setup -774.4 ps at SS, hold -32.0 ps at FF | setup -83.5 ps at SS (184 endpoints, into the tiles), hold -14.1 ps at FF | setup -43.4 ps at SS (9 endpoints), hold -6.1 ps at FF (26 endpoints), `clk` skew 174.2 ps at SS and 91.4 ps at FF (bound 94) |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | tile +1.0 ps; top -774.4 ps (364 endpoints, after the ECO stage's route) | top -61.1 ps (56 endpoints, `decision_valid_reg` into a rotation clock gate's enable) | -53.1 ps (3 endpoints, `carry_row[84]_reg` into tile 7's `slice_row[84]_reg`; -43.4 ps before the ECO stage) |
+| Hold at FF | slack >= 0 | tile +8.7 ps; top -32.0 ps (11 endpoints) | -14.1 ps (103 endpoints, beat data into column 3's write data); -2.1 ps at TT | +4.1 ps; passes at every corner |
+| Credit loop | one cycle at both corners | within the loop +67.0 ps at SS and +6.7 ps at FF; the pointer into the read addresses -517.6 ps at SS and -32.0 ps at FF | within the loop -17.2 ps at SS and +14.7 ps at FF, into credit -39.5 and -1.3 ps, out of the pointer -60.1 ps at SS | within the loop +116.9 ps at SS and +10.5 ps at FF, into credit +32.4 ps, into the pointer +97.5 ps; out of the pointer -0.4 ps at SS (into the rotation) and +6.3 ps at FF |
+| Flat timing (own check, `make flat`) | setup and hold slack >= 0 across the hierarchy | setup -774.4 ps at SS, hold -32.0 ps at FF | setup -83.5 ps at SS (184 endpoints, into the tiles), hold -14.1 ps at FF | setup -53.1 ps at SS (6 endpoints), hold +3.3 ps at FF (passes), `clk` skew 175.3 ps at SS and 92.4 ps at FF (bound 94) |
 | Peak rate | 59.5 to 76.5 GBd | 76.5 GBd (9 lanes a tile) | 76.5 GBd (bench `test=workload`, run 024) | RTL unchanged |
 | Sustained rate | at least 99% of peak | 100% (76.5 GBd) | 100% | RTL unchanged |
 | Latency, buffer read to last symbol | at most 14 cycles | 10 cycles (`make latency`) | 10 cycles | RTL unchanged |
@@ -123,10 +132,10 @@ and flat timing on the route stage's extraction).
 | Tile row | one row, R0, channels at most 10 um | 8 tiles R0, channels 4.00 to 4.43 um | the same | the same |
 | SLVT share | at most 35% at each level | tile 0.10%; top 0.73% (415 of 56,753 cells) | not measured | not measured |
 | Static IR drop | 1% tile, 2% top | tile 0.13%; top VDD 1.42%, VSS 52.7% | VDD 1.42% (9.97 mV), VSS 1.30% | VDD 1.38% (9.66 mV), VSS 1.29% (9.03 mV) |
-| Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`, with 1,260 router violations after the ECO stage | routing fails on one M4 spacing marker at column 7 | routing fails: six router violations after the route stage (25 passes, the limit), five of them shorts, at column 7's edges |
-| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); 363 slew pins and 17 capacitance pins at SS; crossings pass | DRC and LVS pass; 692 slew pins at SS (the scan enable tree); crossings pass on the global route stage's netlist | 349 slew pins at SS (worst 474.7 ps); crossings and the other logic checks pass on the global route stage's netlist; DRC and LVS not run |
-| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | top 131.5 ps port skew at SS, 319.9 ps clock slew at TT | port skew 42.4 ps, clock slew 36.1 ps (both pass) | not measured |
-| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 170.9 mW (estimate) | 170 mW (estimate) |
+| Routing layers | tile M1-M5, top M1-M7 | both pass sign-off `routing`, with 1,260 router violations after the ECO stage | routing fails on one M4 spacing marker at column 7 | routing passes: no router violation after the ECO stage's route (M2 to M7) |
+| Top DRC, LVS, antenna, electrical, crossings | clean | DRC and LVS pass; antenna N/A (no rules in the kit); 363 slew pins and 17 capacitance pins at SS; crossings pass | DRC and LVS pass; 692 slew pins at SS (the scan enable tree); crossings pass on the global route stage's netlist | DRC (141 of 704 windows) and LVS pass; antenna N/A; 129 slew pins at SS (worst 520.7 ps); crossings and the other logic checks pass on the final netlist |
+| Clocks | port skew 47.05 ps, clock slew 60 ps at TT | top 131.5 ps port skew at SS, 319.9 ps clock slew at TT | port skew 42.4 ps, clock slew 36.1 ps (both pass) | port skew 83.9 ps at SS and 57.8 ps at TT (`carry_bits[656]_reg` on a late gated branch), 45.0 ps at FF; clock slew 42.6 ps at TT |
+| Power | (reported) | tile 8.14 mW, top 236.7 mW, typical, sustained workload (estimate: typical-only SRAM views) | 170.9 mW (estimate) | 170.5 mW (estimate) |
 | Cells (ceiling) | tile 50,000, top 40,000 | tile 12,340, top 38,067 at synthesis | top 38,224 at synthesis | the same netlist |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 19 of 20; tile 29 of 30 and 13 of 20 (`tool:` row) | top 30 of 30 and 19 of 20; tile 12 of 20 (run 023), 13 of 20 (run 027's retry; `tool:` row) | RTL unchanged |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | top 100% and 100% | RTL unchanged |
@@ -140,63 +149,41 @@ runs. The rest, in the order of the work:
 * Issue 30: the figures of run 024's layout behind run 023's (hold at FF
   -14.1 against -6.0 ps, the credit loop within the loop -17.2 against
   +62.1 ps at SS, flat setup -83.5 against -73.4 ps, 692 against 309 slew
-  pins at SS). On run 027's routed database, before the ECO stage: the
-  credit loop within the loop +117.1 ps at SS and +10.4 ps at FF and flat
-  setup -43.4 ps meet them; hold at FF is -6.1 ps (0.1 ps short of -6.0)
-  and 349 pins are over the slew limit (40 more than 309); the loop's paths
-  out of the pointer into the rotation miss (-41.4 ps at SS). The ECO
-  stage, which repairs slew, setup and hold on the routed parasitics, has
-  not been run on this layout, and the router's six violations at column 7
-  are left.
-
-* The ECO stage has not been run on main's top since run 023, and not on
-  run 027's routed database. Its repairs
-  close setup and hold on their own estimates, but since run 021 its
-  incremental route stopped on DRT-1231 (a pin without an access point) in
-  its first passes, on nets it had not touched, and then went on from the
-  guides, which takes as long as the route stage. Commit fb81013 retries
-  once with only the named pins' nets cleared; in run 023 both starts
-  stopped on scan enable pins, and a trial with every scan enable net
-  cleared stopped in its third pass on a data pin.
-* The route at column 7. The west columns' read data cross column 7 on M6
-  to the logic in the open middle, and that logic reaches column 7's pins
-  across the macro, because column 7's pins face column 6. Most of these
-  nets start at the memories' read data pins, which lie in the lowest 9 um
-  of each macro's pin edge, so they crowd M6 over the lowest rows of column
-  7. Every route stage since run 019 left its last violations there. Run
-  026's anchor at the west end of the open middle brought the register
-  port's nets over column 7 as well (71 tracks over on the first global
-  route, 324 violations after eleven passes); with the anchor between
-  columns 5 and 6 (run 027) the first global route left 5 tracks over and
-  the route stage fell to 97 violations in seven passes and to six at its
-  pass limit, all over the lowest 4 um of column 7's edges; from the
-  eighth pass two of every three passes ran on about one thread, 2 to 27
-  minutes each, so the stage took 4 h 4 min. Reserves of M6 over
-  column 7 (50% over its lowest 12 um, 35% over all of it) overflowed the
-  global route (177 and 429 tracks over), and turning columns 7 and 8 to
-  face the open middle (run 026) only halved the hot spot, against the
-  specification's facing pairs (section Floorplan).
+  pins at SS). Run 027's first ECO round meets every one: hold at FF
+  +4.1 ps, the loop within itself +116.9 ps at SS and +10.5 ps at FF,
+  flat setup -53.1 ps, 129 slew pins. The cause that the issue names, the
+  spread of the clock tree's leaves, is not mended (next item), and the
+  loop misses one cycle at SS by 0.4 ps out of the pointer.
 * Clock skew. A gate's clock pin stands 150 to 200 ps before its registers'
   leaves, so the core's logic reset reaches the gates' enables with that
   much less of the cycle; on run 026's global routes those paths missed by
-  up to 67.3 ps until the stage's setup repair resized their drivers. On
-  run 027's global routes flat timing puts the clock's skew at 172.0 ps at
-  SS (bound 94; run 026: 103.5 ps): the second branch balance ended
-  114.5 ps off its target, with the gates of `u_carry.g_chunk[8]` to
-  `[10]`, `u_rotate.g_register[6]` to `[10]` and `u_window.g_chunk[8]`
-  95 to 115 ps late at the end of the tree builder's delay buffers, on nets
-  that the memories' feeds load too. In a trial on run 027's placement the
-  lift of late branches in the first balance (`clock_branch_lift`, not set
-  by the top) brought the second balance to 57.5 ps off and the flat skew
-  on the global routes to 134.6 ps at SS and 81.0 ps at FF, but left setup
-  -19.3 ps there; it is not in the committed layout, whose route stage had
-  started. The routed database's flat skew is 174.2 ps at SS, and its
-  sign-off port skew 83.5 ps at SS (limit 47.05; `carry_bits[656]_reg` on
-  `u_carry.g_chunk[10]`'s late branch), a `smap:clocks` row again.
-* Slew: 349 pins over the limit at SS on run 027's routed database (692
-  on run 024's, the scan enable tree; worst now `_38563_/Y`, 474.7 ps), with
-  the global route stage repairing slew with the scan controls free (run
-  025); the ECO stage's repairs have not been run on it.
+  up to 67.3 ps until the stage's setup repair resized their drivers. In
+  run 027 the second branch balance of the tree stage ended 114.5 ps off
+  its target, with the gates of `u_carry.g_chunk[8]` to `[10]`,
+  `u_rotate.g_register[6]` to `[10]` and `u_window.g_chunk[8]` 95 to
+  115 ps late at the end of the tree builder's delay buffers, on nets that
+  the memories' feeds load too. The final database's flat skew is 175.3 ps
+  at SS (bound 94), and its sign-off port skew 83.9 ps at SS (limit 47.05;
+  `carry_bits[656]_reg` on `u_carry.g_chunk[10]`'s late branch), a
+  `smap:clocks` row. In a trial on run 027's placement the lift of late
+  branches in the first balance (`clock_branch_lift`, not set by the top)
+  brought the second balance to 57.5 ps off and the flat skew on the
+  global routes to 134.6 ps at SS and 81.0 ps at FF, but left setup
+  -19.3 ps there; it needs a layout run of its own.
+* The ECO stage's second round. Run 027's first round ends at setup
+  -53.1 ps and 147 slew misses on its own extraction, so `make` runs a
+  second round; in run 027 that round ran out of memory beside a sign-off
+  run and was not run again, so its effect on the 3 setup endpoints and the
+  129 slew pins at SS (worst `_61372_/A`, 520.7 ps, behind the long-wire
+  buffer `wire19893`) is not known.
+* The route at column 7. The west columns' read data cross column 7 on M6
+  to the logic in the open middle, and that logic reaches column 7's pins
+  across the macro, because column 7's pins face column 6. Every route
+  stage since run 019 left its last violations there (six in run 027, at
+  its pass limit after 4 h 4 min, two of every three passes from the
+  eighth on about one thread). Run 027's ECO round cleared them in its own
+  route, so the final database has none, but the route stage itself does
+  not end clean there.
 * The scan path from a lockup latch into the next branch's first scan
   input, which functional mode times at half a period (run 023: -68.0 ps
   routed). A latch placed beside the next branch's first flop fixed every
